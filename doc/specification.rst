@@ -1,0 +1,452 @@
+Nagano-REL specification
+========================
+
+Nagano-REL tracks the receive window of each of 1,024 connections whose
+packets are sprayed over four 200G ports, builds selective NACK and coalesced
+ACK records for the MACs, and times every sent packet on a timer wheel so that
+the transport engine is asked to retransmit what was not acknowledged. It is
+built in ASAP7 for a 1.1 GHz core clock at the slow corner (SS, 0.63 V,
+100 C). What is seen at the ports and registers is specified in
+``interface.rst``.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned size
+   * - top
+     - ``rel_top``
+     - 1
+     - 18,000 cells and 16 SRAMs
+   * - port partition
+     - ``rel_port``
+     - ``u_port0`` to ``u_port3``, one hardened block placed four times
+     - 24,000 cells each
+
+``rel_port`` is instantiated with no parameter override. Its size is set by
+``PATHS`` in ``rel_pkg`` (path entries per port, 32 to 96).
+
+Data flow
+---------
+
+A packet event enters its port's partition on ``rx_fclkN``, crosses into
+``core_clk`` through the event FIFO, is checked and sent on the request
+crossbar to the bank of its connection. The bank reads the connection's
+receive window and context, sets the event's bit, slides the window and
+writes both back, and returns the window on the return crossbar to the port.
+The port scans it for gaps, builds NACK and ACK records and sends them back
+to the MAC side through the record FIFO. ACK events go the same way to the
+bank and clear live bits of the connection's timer record in one masked
+write; their RTT samples update the port's path table. Send events from the
+transport engine look up their path's timeout in the port's path table and
+arm a record on the bank's timer wheel, whose expiries become retransmit
+requests.
+
+Partition units, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - MAC capture
+     - ``rel_capture``
+     - 72 flops on ``rx_fclk`` behind the south pins
+   * - event FIFO
+     - ``rel_async_fifo``
+     - 16 entries of 71 bits, Gray pointers, ``rx_fclk`` to ``core_clk``
+   * - event check and steer
+     - ``rel_event_check``
+     - parity and field checks, request register
+   * - gap scan and record builder
+     - ``rel_record_builder``
+     - NACK test on the returned window, coalescing table
+   * - record FIFO and output
+     - ``rel_async_fifo``, ``rel_record_out``
+     - 8 entries of 39 bits, ``core_clk`` to ``rx_fclk``; record launch flops
+   * - path RTT table
+     - ``rel_path_table``
+     - ``PATHS`` entries of smoothed RTT and variance, timeout look-up
+   * - reset and clock
+     - ``rel_reset_sync``, ``rel_sync``, ``rel_clock_mux``
+     - MAC-side reset, FIFO handshakes, the scan clock mux ahead of the
+       ``rx_fclk`` tree, ``tx_fclk``
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - request crossbar
+     - ``rel_request_xbar``
+     - each port's request to every bank; per-bank arbitration
+   * - bank
+     - ``rel_bank``
+     - bitmap and context RAMs, pipeline, window check and slide
+   * - wheel engine
+     - ``rel_wheel``
+     - two wheel RAMs, occupancy, slot search, expiry, arm queue
+   * - return crossbar
+     - ``rel_return_xbar``
+     - each bank's return bus to the four ports
+   * - send path
+     - ``rel_send_path``
+     - ``te_send`` input, timeout look-up, arm routing
+   * - retransmit arbiter
+     - ``rel_retx_arbiter``
+     - round-robin of the banks' expiries onto ``te_retx``
+   * - register file
+     - ``rel_regfile``
+     - AXI4-Lite, configuration and counters
+   * - clocks and resets
+     - ``rel_clock_div``, ``rel_reset_sync``, ``rel_clock_mux``
+     - ``axi_clk`` divider, reset synchronizers, scan clock muxes
+   * - SRAM wrappers
+     - ``rel_ram_bitmap``, ``rel_ram_context``, ``rel_ram_wheel``
+     - one per macro kind
+
+Partition boundary
+------------------
+
+The core side of a partition faces north. Every signal below is on
+``core_clk`` and registered on both sides of the boundary, except where the
+table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - core clock; core reset, synchronous, active low, already synchronized
+       in the top
+   * - ``rx_fclk``, ``rx_rst_n``, ``rx_event``
+     - in
+     - 1, 1, 72
+     - MAC receive (``rx_rst_n`` asynchronous)
+   * - ``tx_fclk``, ``tx_record``
+     - out
+     - 1, 40
+     - MAC transmit
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - test; ``scan_out`` is 0 in the RTL and stitched in the layout
+   * - ``req_frame``
+     - in
+     - 1
+     - high in the cycles in which a packet-event request can be granted
+   * - ``req_valid``, ``req_kind``, ``req_conn``, ``req_psn``, ``req_ack_request``
+     - out
+     - 1, 1, 10, 24, 1
+     - request: kind 0 packet event, 1 ACK event
+   * - ``req_grant``
+     - in
+     - 1
+     - the request presented in the previous cycle was granted
+   * - ``ret_valid``, ``ret_status``, ``ret_advanced``, ``ret_ack_request``
+     - in
+     - 1, 2, 1, 1
+     - return of a packet event: status 0 new, 1 duplicate, 2 beyond the
+       window; the expected PSN moved
+   * - ``ret_conn``, ``ret_psn``, ``ret_expected``, ``ret_window``
+     - in
+     - 10, 24, 24, 128
+     - the event's connection and PSN, and the state after it
+   * - ``rto_valid``, ``rto_path``
+     - in
+     - 1, 7
+     - timeout look-up
+   * - ``rto_timeout``
+     - out
+     - 8
+     - the timeout of ``rto_path``, valid exactly 2 cycles after ``rto_valid``
+   * - ``cfg_reorder``, ``cfg_coalesce``, ``cfg_rto_shift``, ``cfg_rto_min``, ``cfg_restart``
+     - in
+     - 7, 4, 4, 8, 8
+     - static settings, from the register file
+   * - ``stat_fifo_drop``, ``stat_bad_event``, ``stat_nack``, ``stat_ack``, ``stat_record_drop``
+     - out
+     - 1 each
+     - one-cycle event pulses to the counters
+   * - ``stat_fifo_open``
+     - out
+     - 1
+     - level: the event FIFO is open on its core side
+
+A request stays on ``req_*`` with ``req_valid`` high until the cycle after
+its grant, in which ``req_grant`` is high. The bank never grants the request
+that it granted in the previous cycle, so a port presents a new request at
+most every two cycles. A packet-event request is granted only in a cycle with
+``req_frame`` high; an ACK-event request in any cycle. The port pops a
+packet event from its FIFO only in the cycle from which it reaches
+``req_valid`` in a ``req_frame`` cycle, so an event that is not held up by
+contention reaches its bitmap write 8 cycles after it leaves the FIFO, and
+in 9 where the floorplan needs the spare crossbar stage.
+
+Bank pipeline and memory schedule
+---------------------------------
+
+The bitmap and context RAMs of a bank are single-port, with a read latency
+of one cycle. All four banks share one frame phase set by the core reset:
+read slots fall in the cycle after a ``req_frame`` cycle and write-backs
+three cycles after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle from FIFO exit
+     - unit
+     - work
+   * - 1
+     - partition
+     - FIFO output register
+   * - 2
+     - partition
+     - check
+   * - 3
+     - partition
+     - steer, request register (``req_valid``)
+   * - 4
+     - crossbar
+     - wire along the strip, arbitration, bank input register
+   * - 5
+     - bank
+     - bitmap and context read (read slot)
+   * - 6
+     - bank
+     - M1: window check, compare, select and bit set
+   * - 7
+     - bank
+     - M2: window slide and record decisions
+   * - 8
+     - bank
+     - bitmap, context and wheel write (write slot); return bus register
+   * - 9
+     - spare
+     - one crossbar stage if the floorplan needs it
+
+Frame work reads both RAMs in a read slot and writes them in the write slot:
+packet events, connection opens, arms and expiries. A second frame work on
+the same entry reads the RAMs before the first has written them. M1 compares
+its entry with the work in the write slot and, on a match, takes that work's
+whole state (128-bit window and 64-bit context word) in place of the RAM
+data; where that work did not write the bitmap, the RAM's window is kept. In
+parallel, M1 computes ``dist(p, E)`` against both candidates and the compare
+selects the result. The loop after the compare is a 192-bit select and an OR
+of one decoded bit, so back-to-back packet events never stall.
+
+An ACK event is single-access work: it reads only the context, in any cycle
+that frame work leaves the context RAM free, and makes one masked write to
+the wheel RAM two cycles later. A bank therefore takes one ACK event every
+cycle. Work that touches the wheel (ACK events, arms, opens, expiries) is
+interlocked by entry: it is not granted while other wheel work on the same
+entry is between its context read and its last write. Packet events are not
+interlocked with anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - bitmap RAM
+     - context RAM
+     - wheel RAM
+   * - packet event
+     - read, write
+     - read, write
+     - none
+   * - connection open
+     - write (read slot unused)
+     - read, write
+     - none; the old slot is freed in the occupancy register
+   * - ACK event
+     - none
+     - read
+     - masked clear (write port)
+   * - arm
+     - none
+     - read, write
+     - record read in M1, record write
+   * - expiry
+     - none
+     - read, write
+     - record read again in M1, record write
+
+Context word: ``[23:0]`` expected PSN, ``[47:24]`` record base (the oldest
+unacknowledged PSN), ``[55:48]`` wheel slot, ``[58:56]`` retry count,
+``[59]`` record live, ``[63:60]`` 0. Wheel record: ``[31:0]`` live mask,
+``[55:32]`` base PSN, ``[63:56]`` entry. Bit 0 of the slot selects the wheel
+RAM and bits 7 to 1 its address.
+
+The wheel keeps a 256-bit occupancy register. A new record's slot is the
+first free one from ``now + T`` onwards, searching at most to ``now - 1``;
+the search runs over M1 and M2 and the slot is taken in the occupancy
+register at the end of M2, so the next frame work sees it. When ``now``
+moves past an occupied slot, the slot's number joins the expiry queue (four
+entries); ``now`` does not advance while that queue is full. An expiry reads
+its record in advance to learn the entry, and again in M1 of its own frame,
+so it sees every ACK that landed while it waited. Arms and expiries are
+granted at least one read slot in eight while they wait.
+
+After ``core_rst_n`` each bank writes zeros to every address of its four
+RAMs (256 cycles) before it grants any request; the send path is closed and
+the ports' requests wait meanwhile.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - source
+     - period
+     - uncertainty setup / hold
+     - modes
+   * - ``core_clk``
+     - port ``core_clk``, north edge
+     - 0.909 ns
+     - 25 / 8 ps
+     - func
+   * - ``axi_clk``
+     - generated, divide by 2, on the buffer after the divider register
+     - 1.818 ns
+     - 25 / 8 ps
+     - func
+   * - ``axi_aclk``
+     - generated on output port ``axi_aclk``
+     - 1.818 ns
+     - 25 / 8 ps
+     - func
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - ports, south edge
+     - 1.6 ns
+     - 40 / 8 ps
+     - func
+   * - ``tx_fclk0`` to ``tx_fclk3``
+     - generated from ``rx_fclkN`` on output ports
+     - 1.6 ns
+     - 8 / 8 ps
+     - func
+   * - ``scan_clk``
+     - port ``core_clk``
+     - 5.0 ns
+     - 25 / 8 ps
+     - shift
+
+In ``shift``, ``scan_mode`` and ``scan_en`` are 1 by case analysis.
+``scan_mode`` selects ``core_clk`` at a clock mux ahead of every ``rx_fclk``
+tree and at the ``axi_clk`` divider, and bypasses the reset synchronizers.
+``axi_clk`` is synchronous to ``core_clk``, so the register file's paths into
+and out of the core are timed as ordinary paths. ``rx_fclkN`` is asynchronous
+to ``core_clk`` and to the other ports, and crosses only through the event
+and record FIFOs and the reset handshakes.
+
+Resets
+------
+
+``core_rst_n`` is synchronized once in the top near the clock entry and
+reaches the banks, the send path and the partitions as a synchronous reset,
+through pipeline registers that release the banks' frame phase and the
+partitions' reset in the same cycle. Inside a partition, ``core_rst_n`` and
+``rx_rst_n`` are combined and synchronized into ``rx_fclk`` for the MAC side,
+and ``rx_rst_n`` is synchronized into ``core_clk`` for the core halves of the
+port's FIFOs. ``axi_rst_n`` is synchronized into ``axi_clk``. The reset
+synchronizers assert asynchronously and release after two edges of their
+clock; every other register has a synchronous reset, because the ASAP7 scan
+flops have no asynchronous reset.
+
+Each FIFO half is opened by a flag from the other side: the other half's
+synchronized reset, passed through a two-flop synchronizer. A half leaving
+reset therefore stays closed until the other half has been cleared in its own
+clock, and stays closed while the other clock is stopped.
+
+Bank boundary
+-------------
+
+``rel_bank`` holds one bank: its four RAM wrappers, its pipeline and its
+wheel engine with the arm and expiry queues. Its parameter ``BANK`` is the
+bank's number. Every output is registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock; synchronous reset, active low
+   * - ``frame``
+     - in
+     - 1
+     - high in the cycles in which frame work can be granted; the read slot
+       is the next cycle
+   * - ``port_valid``, ``port_kind``, ``port_ack_request``
+     - in
+     - 4, 4, 4
+     - requests of ports 0 to 3 whose ``conn[1:0]`` is ``BANK``
+   * - ``port_conn``, ``port_psn``
+     - in
+     - 4 x 10, 4 x 24
+     - request fields, packed with port 0 in the low bits
+   * - ``port_grant``
+     - out
+     - 4
+     - high in the cycle after the bank granted that port's request
+   * - ``arm_valid``, ``arm_ready``
+     - in, out
+     - 1, 1
+     - arm queue handshake; ``arm_ready`` depends on the queue alone
+   * - ``arm_open``, ``arm_conn``, ``arm_psn``, ``arm_timeout``
+     - in
+     - 1, 10, 24, 8
+     - 0 arm, 1 connection open; connection; PSN; timeout in ticks (arm)
+   * - ``ret_valid``, ``ret_port``, ``ret_status``, ``ret_advanced``, ``ret_ack_request``
+     - out
+     - 1, 2, 2, 1, 1
+     - return bus of a packet event and its destination port
+   * - ``ret_conn``, ``ret_psn``, ``ret_expected``, ``ret_window``
+     - out
+     - 10, 24, 24, 128
+     - as at the partition boundary
+   * - ``retx_valid``, ``retx_ready``, ``retx_data``
+     - out, in, out
+     - 1, 1, 64
+     - retransmit request, in the ``te_retx_data`` format
+   * - ``cfg_tick``, ``cfg_restart``
+     - in
+     - 16, 8
+     - ``TICK`` and ``RESTART``
+   * - ``ready``
+     - out
+     - 1
+     - the RAM clear after reset has ended
+   * - ``stat_duplicate``, ``stat_beyond``, ``stat_arm_refused``, ``stat_retx``
+     - out
+     - 1 each
+     - one-cycle event pulses to the counters
+   * - ``lateness_max``
+     - out
+     - 8
+     - greatest expiry lateness in ticks since reset
+
+The return bus is valid in the cycle after the write slot. Arbitration
+happens in the ``frame`` cycle for frame work and in any cycle for ACK
+events; ``port_*`` come straight from the partitions' request registers
+across the strip, so the arbiter's logic must be shallow.
