@@ -19,6 +19,10 @@ package rel_pkg;
   localparam int SCAN_CHAINS_PORT = 4;
   localparam int SCAN_CHAINS_TOP = 20;
 
+  // word widths at the MAC pins
+  localparam int EVENT_BITS = 72;
+  localparam int RECORD_BITS = 40;
+
   // rx_event word
   localparam int EV_VALID = 71;
   localparam int EV_PARITY = 70;

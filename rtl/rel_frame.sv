@@ -1,0 +1,94 @@
+module rel_frame
+  import rel_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  output logic [BANKS-1:0] bank_rst_n,
+  output logic [PORTS-1:0] port_rst_n,
+  output logic             send_rst_n,
+  output logic             counter_rst_n,
+  output logic [BANKS-1:0] bank_frame,
+  output logic [PORTS-1:0] port_frame
+);
+
+  logic rst_trunk_n;
+  logic phase;
+
+  // trunk stage near the clock entry
+  always_ff @(posedge clk) begin
+    rst_trunk_n <= rst_sync_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_trunk_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  // Every leaf below loads from the trunk stage on the same edge, so the banks,
+  // the partitions, the send path and the counters leave reset together. The
+  // copies are kept apart so that each can be placed next to its destination.
+  for (genvar n = 0; n < BANKS; n++) begin : g_bank
+    logic rst_leaf_n;
+    logic frame_leaf;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_leaf_n <= rst_trunk_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_leaf_n) begin
+        frame_leaf <= 1'b0;
+      end else begin
+        frame_leaf <= phase;
+      end
+    end
+
+    assign bank_rst_n[n] = rst_leaf_n;
+    assign bank_frame[n] = frame_leaf;
+  end
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_port
+    logic rst_leaf_n;
+    logic frame_leaf;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_leaf_n <= rst_trunk_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_leaf_n) begin
+        frame_leaf <= 1'b0;
+      end else begin
+        frame_leaf <= phase;
+      end
+    end
+
+    assign port_rst_n[n] = rst_leaf_n;
+    assign port_frame[n] = frame_leaf;
+  end
+
+  // send path and counters
+  logic send_leaf_n;
+  logic counter_leaf_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    send_leaf_n <= rst_trunk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    counter_leaf_n <= rst_trunk_n;
+  end
+
+  assign send_rst_n = send_leaf_n;
+  assign counter_rst_n = counter_leaf_n;
+
+endmodule

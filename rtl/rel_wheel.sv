@@ -1,0 +1,169 @@
+module rel_wheel (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         run,
+  input  logic [15:0]  cfg_tick,
+  input  logic         hold,
+  input  logic [7:0]   search_start,
+  input  logic         search_own,
+  input  logic [7:0]   search_own_slot,
+  output logic         search_found,
+  output logic [7:0]   search_slot,
+  input  logic         take,
+  input  logic [7:0]   take_slot,
+  input  logic         free,
+  input  logic [7:0]   free_slot,
+  input  logic         kill,
+  input  logic [7:0]   kill_slot,
+  input  logic         expiry_pop,
+  output logic         expiry_valid,
+  output logic [7:0]   expiry_slot,
+  output logic [7:0]   expiry_entry,
+  input  logic         read_busy,
+  output logic         advance_read,
+  output logic [6:0]   advance_address,
+  input  logic [7:0]   read_entry_even,
+  input  logic [7:0]   read_entry_odd,
+  output logic [7:0]   now,
+  output logic         released
+);
+
+  // occupancy is kept relative to now: bit i stands for slot now + i, so a
+  // search never wraps and a tick is a rotate by one
+  logic [255:0] occupied;
+
+  // tick
+  logic [15:0] tick_count;
+  logic [15:0] tick_limit;
+  logic        tick_due;
+  logic        advance;
+  logic        queue_full;
+
+  assign tick_limit = (cfg_tick < 16'd32) ? 16'd31 : cfg_tick - 16'd1;
+  assign advance = tick_due & ~queue_full & ~hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      tick_due <= 1'b0;
+      now <= '0;
+    end else if (run) begin
+      if (tick_count >= tick_limit) begin
+        tick_count <= '0;
+      end else begin
+        tick_count <= tick_count + 16'd1;
+      end
+      tick_due <= (tick_count >= tick_limit) | (tick_due & ~advance);
+      if (advance) begin
+        now <= now + 8'd1;
+      end
+    end
+  end
+
+  // occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else if (advance) begin
+      occupied <= {occupied[0], occupied[255:1]};
+    end else begin
+      if (free) begin
+        occupied[free_slot] <= 1'b0;
+      end
+      if (take) begin
+        occupied[take_slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign released = free | advance;
+
+  rel_slot_search u_search (
+    .clk      (clk),
+    .occupied (occupied),
+    .start    (search_start),
+    .own      (search_own),
+    .own_slot (search_own_slot),
+    .found    (search_found),
+    .slot     (search_slot)
+  );
+
+  // expiry queue
+  logic [7:0] queue_slot [4];
+  logic [3:0] queue_killed;
+  logic [1:0] read_pointer;
+  logic [1:0] write_pointer;
+  logic [2:0] queue_count;
+  logic       push;
+  logic       drop;
+  logic       pop;
+  logic       head_known;
+  logic       head_waiting;
+  logic       head_killed;
+
+  assign queue_full = queue_count == 3'd4;
+  assign push = advance & occupied[0];
+  assign expiry_slot = queue_slot[read_pointer];
+  assign head_killed = queue_killed[read_pointer];
+  assign drop = (queue_count != 3'd0) & head_killed & ~head_waiting;
+  assign pop = expiry_pop | drop;
+  assign expiry_valid = (queue_count != 3'd0) & head_known & ~head_killed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      queue_count <= '0;
+      queue_killed <= '0;
+    end else begin
+      if (push) begin
+        queue_slot[write_pointer] <= now;
+        write_pointer <= write_pointer + 2'd1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (push & (write_pointer == 2'(i))) begin
+          queue_killed[i] <= 1'b0;
+        end else if (kill & (queue_slot[i] == kill_slot)) begin
+          queue_killed[i] <= 1'b1;
+        end
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  // advance read of the head record, to learn its entry
+  assign advance_read = (queue_count != 3'd0) & ~head_known & ~head_killed & ~head_waiting & ~read_busy;
+  assign advance_address = expiry_slot[7:1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_known <= 1'b0;
+      head_waiting <= 1'b0;
+    end else begin
+      head_waiting <= advance_read;
+      if (pop) begin
+        head_known <= 1'b0;
+      end else if (head_waiting) begin
+        head_known <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_waiting) begin
+      expiry_entry <= expiry_slot[0] ? read_entry_odd : read_entry_even;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(advance & (take | free)));
+      assert (!(pop & (queue_count == 3'd0)));
+      assert (!(push & queue_full));
+    end
+  end
+
+endmodule

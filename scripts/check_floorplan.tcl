@@ -1,0 +1,231 @@
+# usage: openroad -exit -no_init scripts/check_floorplan.tcl  (LEVEL, DATABASE, TOP_LAYER in the environment)
+set level $::env(LEVEL)
+set top_layer $::env(TOP_LAYER)
+read_db $::env(DATABASE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+set checks 0
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc verdict {name ok detail} {
+  global failures checks
+  incr checks
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc layer_number {name} {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_left [um [$die xMin]]
+set die_right [um [$die xMax]]
+set die_bottom [um [$die yMin]]
+set die_top [um [$die yMax]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# pin sides and layers
+proc pin_edge {bterm} {
+  global die_left die_right die_bottom die_top
+  set box [$bterm getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set distances [list [expr {$y - $die_bottom}] south [expr {$die_top - $y}] north [expr {$x - $die_left}] west [expr {$die_right - $x}] east]
+  set best ""
+  set nearest 1e9
+  foreach {distance side} $distances {
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $side
+    }
+  }
+  return [list $best $x]
+}
+
+proc expected_side {level name} {
+  if {$level eq "rel_port"} {
+    if {[regexp {^(rx_|tx_)} $name]} { return south }
+    return north
+  }
+  if {[regexp {^(rx_|tx_)} $name]} { return south }
+  if {[regexp {^(axi_|scan_)} $name]} { return west }
+  return north
+}
+
+set misplaced {}
+set high_pins {}
+set top_level [layer_number $top_layer]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  lassign [pin_edge $bterm] side x
+  if {$side ne [expected_side $level $name]} {
+    lappend misplaced "$name on $side"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high_pins $name
+      }
+    }
+  }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "every signal pin on its planned edge"}]
+verdict pin_layers [expr {[llength $high_pins] == 0}] \
+  [expr {[llength $high_pins] ? "above $top_layer: [join [lrange $high_pins 0 9] {, }]" : "no pin above $top_layer"}]
+
+# macros: orientation and keep-outs
+set macros {}
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "rel_port"} {
+    lappend partitions $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {$level eq "rel_top"} {
+  set wrong {}
+  foreach inst $macros {
+    if {[$inst getOrient] ne "R90"} { lappend wrong "[$inst getName] [$inst getOrient]" }
+  }
+  verdict sram_orientation [expr {[llength $macros] == 16 && [llength $wrong] == 0}] \
+    "[llength $macros] SRAMs, [llength $wrong] not at R90 [join [lrange $wrong 0 3] {, }]"
+
+  # halo rows: no row may reach into a macro
+  set overlaps 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox xMin] < [$box xMax] && [$rbox xMax] > [$box xMin] && [$rbox yMin] < [$box yMax] && [$rbox yMax] > [$box yMin]} {
+        incr overlaps
+      }
+    }
+  }
+  verdict sram_keepout [expr {$overlaps == 0}] "$overlaps rows run under an SRAM"
+
+  # partitions in port order with plain channels
+  set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+  set names {}
+  foreach inst $sorted { lappend names [$inst getName] }
+  verdict partition_order [expr {$names eq {u_port0 u_port1 u_port2 u_port3}}] "west to east: $names"
+  set bad_orient {}
+  foreach inst $sorted { if {[$inst getOrient] ne "R0"} { lappend bad_orient [$inst getName] } }
+  verdict partition_orientation [expr {[llength $bad_orient] == 0}] "not at R0: [join $bad_orient {, }]"
+  set widths {}
+  set occupied 0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set west [[[lindex $sorted [expr {$index - 1}]] getBBox] xMax]
+    set east [[[lindex $sorted $index] getBBox] xMin]
+    lappend widths [format %.2f [um [expr {$east - $west}]]]
+    set ylo [[[lindex $sorted $index] getBBox] yMin]
+    set yhi [[[lindex $sorted $index] getBBox] yMax]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+      set box [$inst getBBox]
+      if {[$box xMin] < $east && [$box xMax] > $west && [$box yMin] < $yhi && [$box yMax] > $ylo} { incr occupied }
+    }
+  }
+  set widest [tcl::mathfunc::max {*}$widths]
+  verdict channel_width [expr {$widest <= 12.0 + 1e-6}] "channels $widths um (at most 12)"
+  verdict channel_empty [expr {$occupied == 0}] "$occupied cells in the channels"
+
+  # each MAC pin within its partition's span
+  set outside {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(?:rx_event|rx_fclk|rx_rst_n|tx_record|tx_fclk)(\d)} [$bterm getName] -> port]} continue
+    lassign [pin_edge $bterm] side x
+    set box [[lindex $sorted $port] getBBox]
+    if {$x < [um [$box xMin]] || $x > [um [$box xMax]]} { lappend outside [$bterm getName] }
+  }
+  verdict mac_pin_span [expr {[llength $outside] == 0}] "[llength $outside] MAC pins outside their partition's span"
+}
+
+# utilization
+set cell_area 0.0
+set macro_area 0.0
+set partition_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq "rel_port"} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$level eq "rel_port"} {
+  set target 58.0
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+} else {
+  set target 52.0
+  set channel_area 0.0
+  foreach width $widths {
+    set channel_area [expr {$channel_area + $width * [um [[[lindex $sorted 0] getBBox] dy]]}]
+  }
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $partition_area - $channel_area)}]
+}
+set low [expr {$target - $::env(UTIL_BELOW)}]
+set high [expr {$target + $::env(UTIL_ABOVE)}]
+verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.1f%% against %.0f%% (accepted %.0f to %.0f at this stage)" $utilization $target $low $high]
+
+# scan chains: one clock net per chain, no synchronizer at a chain's end
+if {[info exists ::env(CHAINS)]} {
+  set chains 0
+  set mixed {}
+  set bad_end {}
+  set on_chain 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set clocks {}
+    set last ""
+    set guard 0
+    while {$net ne "NULL" && $guard < 100000} {
+      incr guard
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SI"} continue
+        set flop [$iterm getInst]
+        incr on_chain
+        set clock_net [[$flop findITerm CLK] getNet]
+        if {$clock_net ne "NULL"} { lappend clocks [$clock_net getName] }
+        set last [$flop getName]
+        set next [[$flop findITerm QN] getNet]
+      }
+      set net $next
+    }
+    if {$last eq ""} continue
+    incr chains
+    if {[llength [lsort -unique $clocks]] > 1} { lappend mixed "scan_in\[$index\]: [lsort -unique $clocks]" }
+    if {[string match *stage1* $last]} { lappend bad_end $last }
+  }
+  verdict scan_chains [expr {$chains == $::env(CHAINS)}] "$chains chains stitched, $on_chain flops on them (planned $::env(CHAINS))"
+  verdict scan_domains [expr {[llength $mixed] == 0}] \
+    [expr {[llength $mixed] ? [join [lrange $mixed 0 3] {; }] : "one clock net per chain"}]
+  verdict scan_ends [expr {[llength $bad_end] == 0}] "chains ending on a synchronizer's first stage: [llength $bad_end]"
+}
+
+puts "floorplan check: $checks checks, $failures failed"
+if {$failures > 0} { exit 1 }
