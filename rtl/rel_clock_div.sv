@@ -8,6 +8,8 @@ module rel_clock_div (
 
   logic divide;
 
+  // the divider is held while the core is in reset, so axi_clk stops with it
+  // and the register port waits for the core reset to end.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       divide <= 1'b0;
@@ -16,7 +18,7 @@ module rel_clock_div (
     end
   end
 
-  // axi_clk is generated on u_mux/u_mux/Y
+  // the constraints define axi_clk on the output of this mux
   rel_clock_mux u_mux (
     .clk_func  (divide),
     .clk_test  (core_clk),

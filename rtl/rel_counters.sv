@@ -18,7 +18,7 @@ module rel_counters
   output logic [PORTS-1:0]                      fifo_open
 );
 
-  // The pulses and levels are registered here first because they arrive from
+  // the pulses and levels are registered here first because they arrive from
   // anywhere along the strip.
   logic [PORTS-1:0][PORT_STATS-1:0] port_pulse;
   logic [BANKS-1:0][BANK_STATS-1:0] bank_pulse;

@@ -27,7 +27,7 @@ module rel_frame
     end
   end
 
-  // Every leaf below loads from the trunk stage on the same edge, so the banks,
+  // every leaf below loads from the trunk stage on the same edge, so the banks,
   // the partitions, the send path and the counters leave reset together. The
   // copies are kept apart so that each can be placed next to its destination.
   for (genvar n = 0; n < BANKS; n++) begin : g_bank

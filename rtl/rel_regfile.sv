@@ -57,7 +57,7 @@ module rel_regfile
   logic write;
   logic read;
 
-  // The port stays closed for two more edges after the synchronizer releases,
+  // the port stays closed for two more edges after the synchronizer releases,
   // four in all after axi_rst_n rises.
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
@@ -155,7 +155,7 @@ module rel_regfile
   assign read_index = axi_araddr[4:2];
   assign read_upper = (axi_araddr[15:10] != '0) || axi_araddr[7];
 
-  // Counters and status are read straight from the core domain. axi_clk is
+  // counters and status are read straight from the core domain. axi_clk is
   // core_clk divided by 2, so these paths are timed in one core cycle.
   always_comb begin
     read_data = '0;
@@ -206,7 +206,7 @@ module rel_regfile
     end
   end
 
-  // The synchronizer output also closes the port at once, ahead of the next edge.
+  // the synchronizer output also closes the port at once, ahead of the next edge.
   assign axi_awready = write_ready && rst_n;
   assign axi_wready = write_ready && rst_n;
   assign axi_bvalid = write_response && rst_n;
@@ -216,6 +216,7 @@ module rel_regfile
   assign axi_rresp = 2'b00;
 
   // core-domain copies, one set next to each column of partition and bank
+  // values that act as another value are replaced before the core sees them
   logic [15:0] tick_core;
   logic [7:0]  restart_core;
   logic [3:0]  coalesce_core;

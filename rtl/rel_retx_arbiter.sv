@@ -22,7 +22,7 @@ module rel_retx_arbiter
   logic [1:0]       pick_index;
   logic             pick_any;
 
-  // A bank is granted one cycle ahead, from registered state only, and hands
+  // a bank is granted one cycle ahead, from registered state only, and hands
   // over its request in the cycle that follows. This keeps retx_ready a flop
   // output on its way along the strip. The output slot is reserved by the
   // grant, so it is always empty when the transfer lands.

@@ -19,7 +19,7 @@ module rel_send_path
   output logic [BANKS-1:0]                      stat_send_bad
 );
 
-  // Each bank has a two-entry buffer next to it, and the send path holds one
+  // each bank has a two-entry buffer next to it, and the send path holds one
   // credit per entry. An event leaves the input register only with a credit
   // for its bank, so nothing behind the input register ever stalls. A credit
   // is away for at least 7 cycles, so one bank takes at most 2 events in 7.
@@ -93,7 +93,7 @@ module rel_send_path
   assign next_kind = head_move ? incoming.kind : head.kind;
   assign next_bank = head_move ? incoming.conn[1:0] : head_bank;
 
-  // Ready is registered, so it is set only when the event that will sit in the
+  // ready is registered, so it is set only when the event that will sit in the
   // input register next cycle is sure to leave in that cycle.
   assign next_legal = (next_kind == SEND_KIND_ARM) || (next_kind == SEND_KIND_OPEN);
   assign next_free = credit_next[next_bank] != '0;
@@ -169,7 +169,7 @@ module rel_send_path
     assign rto_path[p] = lookup_path;
   end
 
-  // The event is written into its bank buffer straight away, and its timeout
+  // the event is written into its bank buffer straight away, and its timeout
   // follows in the same order at a fixed distance. Opens take the same path,
   // so the order of the transport's events is kept.
   logic [LOOKUP:1]      flight_valid;

@@ -251,7 +251,7 @@ module rel_top
     .stat_send_bad (stat_send_bad)
   );
 
-  // The synchronizer output closes the transport port from the assertion of
+  // the synchronizer output closes the transport port from the assertion of
   // core_rst_n on, before the reset has reached the send path's registers.
   assign te_send_ready = send_ready && core_rst_sync_n;
 
