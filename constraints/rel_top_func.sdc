@@ -1,0 +1,95 @@
+# times in ps, capacitance in fF
+
+# core clock
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan_mode is 0 in functional use, so every clock mux passes its functional clock
+set_case_analysis 0 [get_ports scan_mode]
+
+# register port clock
+# The divided clock is defined on the mux after the divider register, because the tree builder fails on a clock defined at a register output.
+create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 \
+  [get_pins u_clock_div.u_mux.u_mux/Y]
+# axi_aclk is the divided clock forwarded to the register port, so the AXI budgets count from that pin.
+create_generated_clock -name axi_aclk -source [get_pins u_clock_div.u_mux.u_mux/Y] -combinational \
+  [get_ports axi_aclk]
+set_clock_uncertainty -setup 25 [get_clocks {axi_clk axi_aclk}]
+set_clock_uncertainty -hold 8 [get_clocks {axi_clk axi_aclk}]
+
+# MAC clocks
+for {set port 0} {$port < 4} {incr port} {
+  create_clock -name rx_fclk$port -period 1600 [get_ports rx_fclk$port]
+  # tx_fclk is rx_fclk forwarded through the partition, and leaves with the records on the same edge.
+  create_generated_clock -name tx_fclk$port -source [get_ports rx_fclk$port] -combinational \
+    [get_ports tx_fclk$port]
+}
+set_clock_uncertainty -setup 40 [get_clocks rx_fclk*]
+set_clock_uncertainty -hold 8 [get_clocks rx_fclk*]
+set_clock_uncertainty -setup 8 [get_clocks tx_fclk*]
+set_clock_uncertainty -hold 8 [get_clocks tx_fclk*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set rams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $rams
+set_timing_derate -late -cell_delay 1.10 $rams
+
+source /opt/signoff/sdc.tcl
+
+# transport engine
+set outside [at_mean_arrival core_clk]
+set transport_in [get_ports {te_send_valid te_send_data* te_retx_ready}]
+set transport_out [get_ports {te_send_ready te_retx_valid te_retx_data*}]
+set_input_delay {*}$outside -max 410 $transport_in
+set_input_delay {*}$outside -min 0 $transport_in
+set_output_delay {*}$outside -max 410 $transport_out
+set_output_delay {*}$outside -min 0 $transport_out
+
+# scan ports outside shift
+set scan_in [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$outside -max 410 $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
+set_output_delay {*}$outside -max 410 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# register port
+set outside [at_mean_arrival axi_aclk]
+set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay {*}$outside -max 910 $axi_in
+set_input_delay {*}$outside -min 0 $axi_in
+set_output_delay {*}$outside -max 910 $axi_out
+set_output_delay {*}$outside -min 0 $axi_out
+
+# MAC ports, against their clocks at the pins
+for {set port 0} {$port < 4} {incr port} {
+  set_input_delay -clock rx_fclk$port -max 640 [get_ports rx_event${port}*]
+  set_input_delay -clock rx_fclk$port -min 90 [get_ports rx_event${port}*]
+  set_output_delay -clock tx_fclk$port -max -60 [get_ports tx_record${port}*]
+  set_output_delay -clock tx_fclk$port -min 60 [get_ports tx_record${port}*]
+  # Records and tx_fclk leave on one rx_fclk edge and are compared on that edge, within 60 ps each way.
+  set_multicycle_path -setup 0 -from [get_clocks rx_fclk$port] -to [get_ports tx_record${port}*]
+  set_multicycle_path -hold -1 -from [get_clocks rx_fclk$port] -to [get_ports tx_record${port}*]
+}
+
+# asynchronous resets
+# Resets are asserted at any time and released through synchronizers, so their paths get a bound of one core period and no hold check.
+set resets [get_ports {core_rst_n axi_rst_n rx_rst_n*}]
+set_max_delay 909 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# core and MAC clock crossings
+# rx_fclk is asynchronous to core_clk, and the partitions cross only through synchronizers and FIFOs, so each crossing is bounded to one core period with no hold check.
+for {set port 0} {$port < 4} {incr port} {
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk$port]
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks rx_fclk$port] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk$port]
+  set_false_path -hold -from [get_clocks rx_fclk$port] -to [get_clocks core_clk]
+}

@@ -1,0 +1,31 @@
+# times in ps, capacitance in fF
+
+# test clock
+create_clock -name scan_clk -period 5000 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Shift holds scan_mode and scan_en at 1, so every register shifts on scan_clk and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set rams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $rams
+set_timing_derate -late -cell_delay 1.10 $rams
+
+source /opt/signoff/sdc.tcl
+
+# every port, 40% of the test clock outside
+set outside [at_mean_arrival scan_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

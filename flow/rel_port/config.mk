@@ -1,0 +1,14 @@
+DESIGN = rel_port
+RTL_LIST = flow/rel_port/rtl.f
+SDC_FUNC = constraints/rel_port_func.sdc
+SDC_SHIFT = constraints/rel_port_shift.sdc
+CLOCK_PERIOD_PS = 909
+VT_LIST = LVT SLVT
+
+CORE_UTILIZATION = 58
+CORE_ASPECT = 0.4
+CORE_MARGIN = 1.08
+
+SIGNAL_LAYERS = M2-M5
+CLOCK_LAYERS = M4-M5
+PLACE_DENSITY = 0.65

@@ -1,0 +1,29 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# top grid: rails, M5 and M6 straps, M7 pins
+define_pdn_grid -name top -pins {M7}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen packs V6 cuts 34 nm apart, under the 45 nm that the layout rules ask
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# partitions: their M5 supply pins join the top's M6 straps
+define_pdn_grid -name partitions -macro -cells rel_port
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# SRAMs at R90: their M4 stripes run north-south, so M6 straps cross them
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} \
+  -halo {1.0 0.54 1.0 0.54}
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.08 0.08}

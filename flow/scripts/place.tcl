@@ -1,0 +1,26 @@
+source flow/scripts/load.tcl
+
+read_db $build/2_floorplan.odb
+read_constraints $::env(SDC_FUNC)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# scan chains by location
+source flow/scripts/scan_stitch.tcl
+
+# electrical and setup repair, then legalization
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports at ss, clocks still ideal
+estimate_parasitics -placement
+source flow/scripts/report.tcl
+report_stage 3_place
+
+write_db $build/3_place.odb

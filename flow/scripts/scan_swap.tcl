@@ -1,0 +1,60 @@
+set swapped 0
+set kept 0
+set plain {}
+foreach name $synchronizers {
+  dict set plain $name 1
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regsub {^DFFHQN(x[123]_ASAP7_75t_[A-Z]+)$} [$master getName] {SDFH\1} twin_name]} continue
+  set name [$inst getName]
+  if {[dict exists $plain $name]} {
+    incr kept
+    continue
+  }
+  set twin [$db findMaster $twin_name]
+  if {$twin eq "NULL"} { error "no scan twin $twin_name for $name" }
+
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { lappend connections [[$iterm getMTerm] getName] $net }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  incr swapped
+}
+
+# every synchronizer must still be a plain flop
+foreach name $synchronizers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match DFF* [[$inst getMaster] getName]]} {
+    error "synchronizer flop $name is missing or was swapped"
+  }
+}
+puts "scan swap: $swapped flops swapped, $kept synchronizer flops kept plain"
+
+# the RTL ties scan_out low; free the ports for the chains while no optimizer holds the netlist
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  $bterm disconnect
+  if {[llength [$net getBTerms]]} continue
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads} continue
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|TIE)} $master]} { error "scan_out is driven by $master [$inst getName], not by a constant" }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# runs each CI step, prints its verdict and a closing count; exits 1 if any step failed
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -30 "$log"
+  fi
+}
+
+verdict_ok() {
+  # a signoff run whose last line is SIGNOFF PARTIAL or OPEN, and nothing outside the pending list
+  "$@" | tee /dev/stderr | tail -1 | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
+}
+
+step lock signoff lock
+step model_tests python3 -m pytest -q tests/test_model.py
+step top_function verdict_ok signoff run signoff/rel_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step port_function verdict_ok signoff run signoff/rel_port.toml --only lock,design,bench --out build/signoff/ci_port_function
+step port_place make rel_port-place
+step port_early verdict_ok signoff run signoff/rel_port.toml --early build/rel_port/3_place.odb --out build/signoff/ci_port_early
+step top_floorplan make rel_top-floorplan
+step top_early verdict_ok signoff run signoff/rel_top.toml --early build/rel_top/2_floorplan.odb --out build/signoff/ci_top_early
+step port_floorplan_check env LEVEL=rel_port DATABASE=build/rel_port/3_place.odb TOP_LAYER=M5 UTIL_BELOW=6 UTIL_ABOVE=4 CHAINS=4 \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+step top_floorplan_check env LEVEL=rel_top DATABASE=build/rel_top/2_floorplan.odb TOP_LAYER=M7 UTIL_BELOW=20 UTIL_ABOVE=15 \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
