@@ -15,7 +15,7 @@ create_generated_clock -name tx_fclk -source [get_ports rx_fclk] -divide_by 1 [g
 set_clock_uncertainty 8 [get_clocks tx_fclk]
 set_clock_uncertainty -from [get_clocks rx_fclk] -to [get_clocks tx_fclk] 8
 
-# functional mode: scan_mode is 0, so the clock mux passes rx_fclk to the MAC side
+# scan_mode is 0 in functional use, so the clock mux passes rx_fclk to the MAC side
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
@@ -38,18 +38,18 @@ set strip_output 730
 set strip_input 450
 set near_input 150
 
-# req_*, rto_timeout, stat_*, scan_out: register under the north pins, 150 ps to the pin; the top crosses the strip in the rest
+# req_*, rto_timeout, stat_*, scan_out leave a register under the north pins with 150 ps to the pin, and the top crosses the strip in the rest
 set core_outputs [get_ports {req_valid req_kind req_conn* req_psn* req_ack_request rto_timeout* stat_* scan_out*}]
 set_output_delay {*}$core -max $strip_output $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# req_grant, req_frame, rto_*, core_rst_n, scan_*: bank or register file 500 um along the strip, 60 ps clock-to-output and 0.75 ps/um buffered
+# req_grant, req_frame, rto_*, core_rst_n, scan_* come from a bank or the register file 500 um along the strip (60 ps clock-to-output, 0.75 ps/um buffered)
 set strip_inputs [get_ports {req_grant req_frame rto_valid rto_path* core_rst_n scan_en scan_in*}]
 set_input_delay {*}$core -max $strip_input $strip_inputs
 set_input_delay {*}$core -min $from_register $strip_inputs
 
-# ret_*: return register next to the partition, 60 ps clock-to-output and 90 ps of wire
-# cfg_*: the top registers the settings again beside the partition, within the four cycles that a write may take
+# ret_* come from the return register next to the partition (60 ps clock-to-output, 90 ps of wire)
+# cfg_* are registered again beside the partition, which the four cycles allowed for a register write leave room for
 set return_inputs [get_ports {ret_* cfg_*}]
 set_input_delay {*}$core -max $near_input $return_inputs
 set_input_delay {*}$core -min $from_register $return_inputs
@@ -66,7 +66,8 @@ set_output_delay -clock tx_fclk -min 45 [get_ports tx_record*]
 set_multicycle_path -setup 0 -to [get_ports tx_record*]
 set_multicycle_path -hold -1 -to [get_ports tx_record*]
 
-# rx_fclk and core_clk are asynchronous; the FIFOs cross only through Gray pointers and two-flop synchronizers, and their data is read after the pointer has crossed, so each crossing is bounded to one core_clk period with no hold check
+# rx_fclk and core_clk are asynchronous. The FIFOs cross through Gray pointers and two-flop synchronizers, and their data is read only after
+# its pointer has crossed, so every crossing is bounded to one core_clk period and has no hold check.
 set_max_delay -ignore_clock_latency $period -from [get_clocks rx_fclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_fclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to [get_clocks rx_fclk]

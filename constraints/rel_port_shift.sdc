@@ -5,7 +5,7 @@ create_clock -name scan_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# shift: scan_mode makes the clock mux pass core_clk to the MAC side and bypasses the reset synchronizers, scan_en selects the chains
+# in shift, scan_mode makes the clock mux pass core_clk to the MAC side and bypasses the reset synchronizers, and scan_en selects the chains
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -65,6 +65,7 @@
       "rtl/macros/fakeram_256x128.sv",
       "rtl/macros/fakeram_256x64.sv",
       "rtl/macros/fakeregfile_128x64.sv",
+      "tb/rel_model_pkg.sv",
       "tb/rel_tb.sv"
     ],
     "inc": [],

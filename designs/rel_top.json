@@ -97,6 +97,7 @@
   "bench": {
     "top": "rel_tb",
     "files": [
+      "tb/rel_model_pkg.sv",
       "tb/rel_tb.sv"
     ],
     "inc": [],
@@ -112,7 +113,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rel_port"
   ],
   "platform": "asap7",
   "flow": {

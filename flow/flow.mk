@@ -10,16 +10,23 @@ BUILD_DIR ?= build/$(LEVEL)
 
 include $(LEVEL_DIR)/config.mk
 
+# views of the hardened blocks that this level instantiates
+BLOCK_VIEWS := $(foreach block,$(BLOCK_LEVELS),build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib build/$(block)/$(block)_ff.lib)
+MACRO_LEFS += $(foreach block,$(BLOCK_LEVELS),build/$(block)/$(block).lef)
+BLOCK_LIBS_SS += $(foreach block,$(BLOCK_LEVELS),build/$(block)/$(block)_ss.lib)
+BLOCK_LIBS_FF += $(foreach block,$(BLOCK_LEVELS),build/$(block)/$(block)_ff.lib)
+
 RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
 SCRIPTS := flow/scripts
 
 export DESIGN LEVEL LEVEL_DIR BUILD_DIR PLATFORM_DIR THREADS RTL_LIST SDC_FUNC SDC_SHIFT CLOCK_PERIOD_PS VT_LIST
 export SYNTH_BLACKBOXES MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SS BLOCK_LIBS_FF
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SCAN_CHAINS
 export TMPDIR := /tmp
 
 SETTINGS := $(foreach name,DESIGN RTL_LIST SDC_FUNC SDC_SHIFT CLOCK_PERIOD_PS VT_LIST SYNTH_BLACKBOXES MACRO_LEFS MACRO_LIBS \
-  BLOCK_LIBS_SS BLOCK_LIBS_FF CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY,$(name)=$($(name)))
+  BLOCK_LIBS_SS BLOCK_LIBS_FF CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY \
+  SCAN_CHAINS BLOCK_LEVELS,$(name)=$($(name)))
 
 # A stage runs again only when the content of its inputs changes: the stamp holds their hashes, the settings and the
 # tool's version, and is rewritten only when that differs, because a fresh checkout gives every file a new date.
@@ -58,14 +65,14 @@ $(foreach block,$(BLOCK_LEVELS),$(eval $(call block_views,$(block))))
 
 # synthesis
 $(BUILD_DIR)/synth.stamp: $(RTL_LIST) FORCE
-	$(call stamp,flow/flow.mk $(LEVEL_DIR)/config.mk $(SCRIPTS)/synth.tcl $(RTL_LIST) $(RTL_FILES) $(MACRO_LIBS),yosys -V)
+	$(call stamp,$(LEVEL_DIR)/config.mk $(SCRIPTS)/synth.tcl $(RTL_LIST) $(RTL_FILES) $(MACRO_LIBS),yosys -V)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 	$(call run,1_synth,yosys -c $(SCRIPTS)/synth.tcl)
 
 # floorplan, scan flops, pins, taps and power grid
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v $(BLOCK_VIEWS) FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sync flow/flow.mk $(LEVEL_DIR)/config.mk \
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sync $(LEVEL_DIR)/config.mk \
 	  $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl \
 	  $(SDC_FUNC) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF),openroad -version)
 
@@ -74,7 +81,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 
 # placement and scan chains
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/flow.mk $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl \
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl \
 	  $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/report.tcl $(SDC_FUNC),openroad -version)
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
@@ -82,7 +89,7 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 
 # abstract for the level above, one corner a session
 $(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_place.odb flow/flow.mk $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl \
+	$(call stamp,$(BUILD_DIR)/3_place.odb $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl \
 	  $(SDC_FUNC),openroad -version)
 
 $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/abstract.stamp

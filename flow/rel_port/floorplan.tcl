@@ -90,12 +90,11 @@ proc port_register {bterm} {
   return NULL
 }
 
-# a register fixed in a core row, on the nearest free sites to x
+# a register fixed in a core row, on the nearest free sites to x, and kept at its size so that its lane stays matched
 proc place_register {inst x row} {
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set y [expr {$::core_bottom + $row * 0.27}]
   set start [expr {round(($x - $width / 2 - $::core_left) / 0.054)}]
-  set sites [expr {round($width / 0.054)}]
   set steps 0
   for {set step 1} {$step < 200} {incr step} { lappend steps $step -$step }
   foreach step $steps {
@@ -111,11 +110,13 @@ proc place_register {inst x row} {
     $inst setOrient [dict get $::row_orient $row]
     $inst setLocation [ord::microns_to_dbu $left] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
     dict lappend ::occupied $row [list $left $right]
     return
   }
   error "no free sites for [$inst getName] near x $x in row $row"
 }
+
 # the end caps that tapcell puts at both ends of every row
 set occupied {}
 foreach row {0 1 2 3} {

@@ -1,7 +1,7 @@
 # strip outline
 # This replaces the outline that the stage made from a utilization, and so makes the tracks again.
-set die_width 605.88
-set die_height 100.98
+set die_width 638.28
+set die_height 106.38
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

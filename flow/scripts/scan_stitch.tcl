@@ -116,36 +116,47 @@ proc output_net {inst} {
   return $net
 }
 
-# one clock domain a chain: three on core_clk, the MAC side on its own
+# one clock domain a chain, as SCAN_CHAINS lists them (clock:chain:chain), with each clock's registers in stripes from west to east
 set by_clock [scan_flops_by_clock]
-set core_flops [expr {[dict exists $by_clock core_clk] ? [dict get $by_clock core_clk] : {}}]
-set mac_flops [expr {[dict exists $by_clock rx_fclk] ? [dict get $by_clock rx_fclk] : {}}]
-set total 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr total }
+set chains {}
+set scan_flops {}
+foreach group $::env(SCAN_CHAINS) {
+  set numbers [lassign [split $group :] clock]
+  if {![dict exists $by_clock $clock]} { error "no scan flops on $clock" }
+  set flops [dict get $by_clock $clock]
+  dict unset by_clock $clock
+  lappend scan_flops {*}$flops
+  set by_x {}
+  foreach inst $flops { lappend by_x [list [lindex [center $inst] 0] $inst] }
+  set by_x [lsort -integer -index 0 $by_x]
+  set share [expr {int(ceil([llength $by_x] / double([llength $numbers])))}]
+  set stripe 0
+  foreach number $numbers {
+    set members {}
+    foreach item [lrange $by_x [expr {$stripe * $share}] [expr {($stripe + 1) * $share - 1}]] { lappend members [lindex $item 1] }
+    dict set chains $number [chain_order $members]
+    incr stripe
+  }
 }
-if {[llength $core_flops] + [llength $mac_flops] != $total} {
-  error "scan flops outside core_clk and rx_fclk: [dict keys $by_clock]"
+if {[dict size $by_clock]} {
+  error "scan flops on clocks without a chain: [dict keys $by_clock]"
 }
 
-set by_x {}
-foreach inst $core_flops { lappend by_x [list [lindex [center $inst] 0] $inst] }
-set by_x [lsort -integer -index 0 $by_x]
-set share [expr {int(ceil([llength $by_x] / 3.0))}]
-set chains {}
-for {set chain 0} {$chain < 3} {incr chain} {
-  set members {}
-  foreach item [lrange $by_x [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] { lappend members [lindex $item 1] }
-  lappend chains [chain_order $members]
+# registers that the floorplan fixed are dont_touch, which also bars new connections
+set untouchable {}
+foreach inst $scan_flops {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
 }
-lappend chains [chain_order $mac_flops]
 
 # stitch QN to SI; SDFH has no Q, so every link inverts
 set record [open $build/3_place.chains w]
 set enables {}
-for {set chain 0} {$chain < 4} {incr chain} {
+dict for {chain members} $chains {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach inst [lindex $chains $chain] {
+  foreach inst $members {
     lappend enables [$inst findITerm SE]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
@@ -154,9 +165,13 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {[$port getNet] ne "NULL"} { error "scan_out\[$chain\] is still driven; the floorplan frees it" }
   $port connect $previous
-  puts "scan chain $chain: [llength [lindex $chains $chain]] flops"
+  puts "scan chain $chain: [llength $members] flops"
 }
 close $record
 
 # scan enable tree
 fanout_tree [[$block findBTerm scan_en] getNet] $enables scan_en
+
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}

@@ -38,23 +38,27 @@ foreach name $synchronizers {
 }
 puts "scan swap: $swapped flops swapped, $kept synchronizer flops kept plain"
 
-# the RTL ties scan_out low; free the ports for the chains while no optimizer holds the netlist
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  $bterm disconnect
-  if {[llength [$net getBTerms]]} continue
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+# the RTL ties this level's scan outputs low; free them for the chains while no optimizer holds the netlist
+foreach group $::env(SCAN_CHAINS) {
+  foreach chain [lrange [split $group :] 1 end] {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$bterm eq "NULL"} { error "no port scan_out\[$chain\]" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|TIE)} $master]} { error "scan_out\[$chain\] is driven by $master [$inst getName], not by a constant" }
+    }
+    $bterm disconnect
+    if {[llength [$net getBTerms]] || $loads} continue
+    foreach inst $drivers {
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
   }
-  if {$loads} continue
-  foreach inst $drivers {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|TIE)} $master]} { error "scan_out is driven by $master [$inst getName], not by a constant" }
-    odb::dbInst_destroy $inst
-  }
-  odb::dbNet_destroy $net
 }
