@@ -162,7 +162,7 @@ clear carries no event. The MAC has no back-pressure.
      - 0 packet (data) event, 1 ACK event, 2 and 3 illegal
    * - 67:61
      - path
-     - fabric path; must be below ``PATHS`` (64)
+     - fabric path; must be below ``PATHS`` (63)
    * - 60:51
      - conn
      - connection

@@ -205,7 +205,23 @@ if {[info exists ::env(CHAINS)]} {
     while {$net ne "NULL" && $guard < 100000} {
       incr guard
       set next "NULL"
-      foreach iterm [$net getITerms] {
+      set hops [list $net]
+      # follow repair buffers on a link to the next scan input
+      set pending [list $net]
+      while {[llength $pending]} {
+        set pending [lassign $pending hop]
+        foreach iterm [$hop getITerms] {
+          set cell [[[$iterm getInst] getMaster] getName]
+          if {[$iterm isInputSignal] && [string match BUF* $cell]} {
+            set out [[[$iterm getInst] findITerm Y] getNet]
+            if {$out ne "NULL"} {
+              lappend pending $out
+              lappend hops $out
+            }
+          }
+        }
+      }
+      foreach iterm [concat {*}[lmap hop $hops {$hop getITerms}]] {
         if {[[$iterm getMTerm] getName] ne "SI"} continue
         set flop [$iterm getInst]
         incr on_chain
