@@ -93,7 +93,7 @@ for {set port 1} {$port < 4} {incr port} {
 }
 
 # SRAM band: bitmap and context of bank N above partition N, pins south.
-# The two middle banks move apart to open a gap for the transport pins.
+# The west and east pairs of banks move apart to open a gap for the transport pins.
 set group_width [expr {$bitmap_height + 2 * $macro_halo + $context_height}]
 set spread 7.0
 for {set bank 0} {$bank < 4} {incr bank} {

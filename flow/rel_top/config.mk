@@ -1,0 +1,19 @@
+DESIGN = rel_top
+RTL_LIST = flow/rel_top/rtl.f
+SDC_FUNC = constraints/rel_top_func.sdc
+SDC_SHIFT = constraints/rel_top_shift.sdc
+CLOCK_PERIOD_PS = 909
+VT_LIST = LVT SLVT
+
+SYNTH_BLACKBOXES = rel_port
+BLOCK_LEVELS = rel_port
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SCAN_CHAINS = core_clk:16:17:18 axi_clk:19
+
+DIE_AREA = 0 0 638.28 106.38
+CORE_AREA = 1.08 1.08 637.2 105.3
+
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+PLACE_DENSITY = 0.60
