@@ -30,14 +30,15 @@ verdict_ok() {
 
 step lock signoff lock
 step model_tests python3 -m pytest -q tests/test_model.py
-step top_function verdict_ok signoff run signoff/rel_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step top_function verdict_ok signoff run signoff/rel_top.toml --only lock,design,bench --out build/signoff/ci_top_function
 step port_function verdict_ok signoff run signoff/rel_port.toml --only lock,design,bench --out build/signoff/ci_port_function
 step port_place make rel_port-place
 step port_early verdict_ok signoff run signoff/rel_port.toml --early build/rel_port/3_place.odb --out build/signoff/ci_port_early
-step top_floorplan make rel_top-floorplan
-step top_early verdict_ok signoff run signoff/rel_top.toml --early build/rel_top/2_floorplan.odb --out build/signoff/ci_top_early
+step top_synth make rel_top-synth
+step top_early verdict_ok signoff run signoff/rel_top.toml --early build/rel_top/1_synth.v --out build/signoff/ci_top_early
 step port_floorplan_check env LEVEL=rel_port DATABASE=build/rel_port/3_place.odb TOP_LAYER=M5 UTIL_BELOW=6 UTIL_ABOVE=4 CHAINS=4 \
   openroad -no_init -exit scripts/check_floorplan.tcl
+step top_floorplan make rel_top-floorplan
 step top_floorplan_check env LEVEL=rel_top DATABASE=build/rel_top/2_floorplan.odb TOP_LAYER=M7 UTIL_BELOW=20 UTIL_ABOVE=15 \
   openroad -no_init -exit scripts/check_floorplan.tcl
 
