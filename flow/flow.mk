@@ -8,6 +8,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVEL_DIR := flow/$(LEVEL)
 BUILD_DIR ?= build/$(LEVEL)
 
+# a level's settings come from its own config.mk alone, never from the level that called it
+LEVEL_SETTINGS := SYNTH_BLACKBOXES BLOCK_LEVELS MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SS BLOCK_LIBS_FF DIE_AREA CORE_AREA \
+  SCAN_CHAINS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
+$(foreach name,$(LEVEL_SETTINGS),$(eval $(name) :=))
+
 include $(LEVEL_DIR)/config.mk
 
 # views of the hardened blocks that this level instantiates
