@@ -72,7 +72,12 @@
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=window",
+      "+test=bypass",
+      "+test=nack",
+      "+test=wheel",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

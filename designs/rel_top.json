@@ -105,7 +105,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=window",
+      "+test=bypass",
+      "+test=nack",
+      "+test=wheel",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,7 +25,7 @@ Levels
      - 18,000 cells and 16 SRAMs
    * - port partition
      - ``rel_port``
-     - ``u_port0`` to ``u_port3``, one hardened block placed four times
+     - ``g_port[0].u_port`` to ``g_port[3].u_port``, one hardened block placed four times
      - 24,000 cells each
 
 ``rel_port`` is instantiated with no parameter override. Its size is set by

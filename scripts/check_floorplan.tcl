@@ -68,7 +68,8 @@ set high_pins {}
 set top_level [layer_number $top_layer]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
     lappend misplaced "$name unplaced"
     continue
@@ -126,7 +127,9 @@ if {$level eq "rel_top"} {
   set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
   set names {}
   foreach inst $sorted { lappend names [$inst getName] }
-  verdict partition_order [expr {$names eq {u_port0 u_port1 u_port2 u_port3}}] "west to east: $names"
+  set ports {}
+  foreach name $names { regexp {(\d+)} $name -> port; lappend ports $port }
+  verdict partition_order [expr {$ports eq {0 1 2 3}}] "west to east: $names"
   set bad_orient {}
   foreach inst $sorted { if {[$inst getOrient] ne "R0"} { lappend bad_orient [$inst getName] } }
   verdict partition_orientation [expr {[llength $bad_orient] == 0}] "not at R0: [join $bad_orient {, }]"
@@ -181,7 +184,7 @@ if {$level eq "rel_port"} {
   set target 52.0
   set channel_area 0.0
   foreach width $widths {
-    set channel_area [expr {$channel_area + $width * [um [[[lindex $sorted 0] getBBox] dy]]}]
+    set channel_area [expr {$channel_area + $width * [um [[[lindex $sorted 0] getBBox] getDY]]}]
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $partition_area - $channel_area)}]
 }

@@ -1,0 +1,1814 @@
+`timescale 1ns/1ps
+
+module rel_tb;
+  import rel_pkg::*;
+  import rel_model_pkg::*;
+
+  localparam real SAMPLE_LEAD = 0.03;
+  localparam real CORE_DRIVE = 0.1;
+  localparam real RX_DRIVE = 0.2;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_REORDER = 16'h0004;
+  localparam logic [15:0] ADDR_COALESCE = 16'h0008;
+  localparam logic [15:0] ADDR_TICK = 16'h000C;
+  localparam logic [15:0] ADDR_RTO = 16'h0010;
+  localparam logic [15:0] ADDR_STATUS = 16'h0014;
+
+  // run settings
+  string test_name;
+  real core_period;
+  real core_high;
+  real core_low;
+  real rx_period [4];
+  real rx_phase [4];
+  real rx_high [4];
+  real rx_low [4];
+  bit settings_ready = 1'b0;
+  bit sim_stop = 1'b0;
+  longint watchdog_cycles;
+
+  // design ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic te_send_valid = 1'b0;
+  logic te_send_ready;
+  logic [63:0] te_send_data = '0;
+  logic te_retx_valid;
+  logic te_retx_ready = 1'b0;
+  logic [63:0] te_retx_data;
+  logic axi_aclk;
+  logic axi_rst_n = 1'b0;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [15:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [15:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic [3:0] rx_fclk = '0;
+  logic [3:0] rx_rst_n = '0;
+  logic [71:0] rx_event [4];
+  logic [3:0] tx_fclk;
+  logic [39:0] tx_record [4];
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_CHAINS_TOP-1:0] scan_in = '0;
+  logic [SCAN_CHAINS_TOP-1:0] scan_out;
+
+  rel_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .te_send_valid (te_send_valid),
+    .te_send_ready (te_send_ready),
+    .te_send_data  (te_send_data),
+    .te_retx_valid (te_retx_valid),
+    .te_retx_ready (te_retx_ready),
+    .te_retx_data  (te_retx_data),
+    .axi_aclk      (axi_aclk),
+    .axi_rst_n     (axi_rst_n),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .rx_fclk0      (rx_fclk[0]),
+    .rx_fclk1      (rx_fclk[1]),
+    .rx_fclk2      (rx_fclk[2]),
+    .rx_fclk3      (rx_fclk[3]),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .rx_event0     (rx_event[0]),
+    .rx_event1     (rx_event[1]),
+    .rx_event2     (rx_event[2]),
+    .rx_event3     (rx_event[3]),
+    .tx_fclk0      (tx_fclk[0]),
+    .tx_fclk1      (tx_fclk[1]),
+    .tx_fclk2      (tx_fclk[2]),
+    .tx_fclk3      (tx_fclk[3]),
+    .tx_record0    (tx_record[0]),
+    .tx_record1    (tx_record[1]),
+    .tx_record2    (tx_record[2]),
+    .tx_record3    (tx_record[3]),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  rel_model model;
+  bit keep_going = 1'b0;
+  int failures = 0;
+
+  // failure
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (time %0.3f ns, cycle %0d, test %s)", reason, $realtime, cycle, test_name);
+    failures++;
+    if (!keep_going) $fatal(1, "bench failure");
+  endfunction
+
+  function automatic void check_model();
+    if (model.error != "") fail(model.error);
+  endfunction
+
+  // settings
+
+  initial begin
+    int mode;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.909;
+    if (!$value$plusargs("rx_mode=%d", mode)) mode = 0;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 400_000;
+    trace = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    for (int p = 0; p < 4; p++) begin
+      case (mode)
+        1: begin
+          rx_period[p] = 1.6 + 0.013 * p + 0.004 * p * p;
+          rx_phase[p] = 0.11 + 0.29 * p;
+        end
+        2: begin
+          rx_period[p] = 1.6;
+          rx_phase[p] = 0.05 + 0.53 * p;
+        end
+        default: begin
+          rx_period[p] = 1.6;
+          rx_phase[p] = 0.02 + 0.37 * p + 0.07 * (p % 2);
+        end
+      endcase
+      rx_high[p] = $floor(rx_period[p] * 500.0) / 1000.0;
+      rx_low[p] = rx_period[p] - rx_high[p];
+    end
+    model = new();
+    settings_ready = 1'b1;
+  end
+
+  // core clock, with a snapshot of the outputs just ahead of each rising edge
+
+  longint cycle = 0;
+  realtime core_edge_time = 0;
+  logic snap_send_ready;
+  logic snap_retx_valid;
+  logic [63:0] snap_retx_data;
+  logic snap_awready;
+  logic snap_wready;
+  logic snap_bvalid;
+  logic [1:0] snap_bresp;
+  logic snap_arready;
+  logic snap_rvalid;
+  logic [31:0] snap_rdata;
+  logic [1:0] snap_rresp;
+
+  initial begin
+    wait (settings_ready);
+    while (!sim_stop) begin
+      #(core_low - SAMPLE_LEAD);
+      snap_send_ready = te_send_ready;
+      snap_retx_valid = te_retx_valid;
+      snap_retx_data = te_retx_data;
+      snap_awready = axi_awready;
+      snap_wready = axi_wready;
+      snap_bvalid = axi_bvalid;
+      snap_bresp = axi_bresp;
+      snap_arready = axi_arready;
+      snap_rvalid = axi_rvalid;
+      snap_rdata = axi_rdata;
+      snap_rresp = axi_rresp;
+      #(SAMPLE_LEAD);
+      core_edge_time = $realtime;
+      cycle++;
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+    end
+  end
+
+  // MAC clocks
+
+  bit [3:0] rx_run = 4'hF;
+  longint rx_edges [4];
+  realtime tx_rise_time [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_rx_clock
+    initial begin
+      rx_edges[p] = 0;
+      wait (settings_ready);
+      #(rx_phase[p]);
+      while (!sim_stop) begin
+        if (rx_run[p]) begin
+          rx_edges[p]++;
+          rx_fclk[p] = 1'b1;
+          #(rx_high[p]);
+          rx_fclk[p] = 1'b0;
+          #(rx_low[p]);
+        end else begin
+          #(0.1);
+        end
+      end
+    end
+  end
+
+  // MAC transmit side: one event in every `mac_spacing` rx_fclk cycles at most
+
+  logic [71:0] mac_word_q [4][$];
+  int mac_kind_q [4][$];
+  int mac_spacing [4];
+  int mac_countdown [4];
+  longint mac_sent [4];
+  bit [3:0] mac_pause = '0;
+
+  // events launched outside the model, kept for the test that sent them
+  logic [71:0] uncertain_word_q [4][$];
+  realtime uncertain_time_q [4][$];
+  bit uncertain_conn [CONNS];
+  int counted_sent [4];
+
+  // launch times of modelled events, kept while a measurement runs
+  bit launch_logging = 1'b0;
+  realtime launch_time_q [4][$];
+  logic [71:0] launch_word_q [4][$];
+
+  function automatic logic [71:0] idle_word();
+    logic [71:0] word;
+    word = {$urandom, $urandom, $urandom};
+    word[EV_VALID] = 1'b0;
+    return word;
+  endfunction
+
+  bit trace = 1'b0;
+
+  function automatic void launch(int port, logic [71:0] word, int kind);
+    int conn;
+    conn = word[EV_CONN_HI:EV_CONN_LO];
+    if (trace)
+      $display("%0.3f port %0d event type %0d conn %0d psn %06h ack_request %0d rtt %0d", $realtime, port,
+               word[EV_TYPE_HI:EV_TYPE_LO], conn, word[EV_PSN_HI:EV_PSN_LO], word[EV_ACKREQ], word[EV_RTT_HI:EV_RTT_LO]);
+    if (launch_logging) begin
+      launch_time_q[port].push_back($realtime);
+      launch_word_q[port].push_back(word);
+    end
+    case (kind)
+      EV_MODELLED: begin
+        void'(model.receive(port, word, cycle));
+        check_model();
+      end
+      EV_UNCERTAIN: begin
+        uncertain_word_q[port].push_back(word);
+        uncertain_time_q[port].push_back($realtime);
+        uncertain_conn[conn] = 1'b1;
+      end
+      EV_FREE: model.free_events[port].push_back(word);
+      default: counted_sent[port]++;
+    endcase
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : g_mac
+    initial begin
+      logic [71:0] word;
+      int kind;
+      mac_spacing[p] = 2;
+      mac_countdown[p] = 0;
+      mac_sent[p] = 0;
+      counted_sent[p] = 0;
+      rx_event[p] = '0;
+      wait (settings_ready);
+      forever begin
+        @(posedge rx_fclk[p]);
+        #(RX_DRIVE);
+        if (mac_countdown[p] > 0) mac_countdown[p]--;
+        if (mac_countdown[p] == 0 && mac_word_q[p].size() != 0 && !mac_pause[p]) begin
+          word = mac_word_q[p].pop_front();
+          kind = mac_kind_q[p].pop_front();
+          rx_event[p] = word;
+          launch(p, word, kind);
+          mac_sent[p]++;
+          mac_countdown[p] = mac_spacing[p] < 2 ? 2 : mac_spacing[p];
+        end else begin
+          rx_event[p] = idle_word();
+        end
+      end
+    end
+  end
+
+  // MAC receive side
+
+  int tx_mode [4];
+  bit [3:0] tx_closed = '0;
+  bit [3:0] tx_judge = '0;
+  bit [3:0] tx_align_judge = '0;
+  logic [39:0] side_q [4][$];
+  int skipped [4];
+  int counted_records [4];
+  bit tx_logging = 1'b0;
+  realtime tx_time_q [4][$];
+  logic [39:0] tx_word_q [4][$];
+
+  localparam int TX_EXACT = 0;
+  localparam int TX_SUBSEQUENCE = 1;
+
+  bit free_conn [CONNS];
+  bit counted_conn [CONNS];
+  bit [3:0] maybe_active = '0;
+  logic [39:0] maybe_q [4][$];
+
+  function automatic void take_record(int port, logic [39:0] word, realtime when);
+    int conn;
+    int found;
+    if (^word) fail($sformatf("tx_record%0d parity error on %010h", port, word));
+    if (word[3:1] != 0) fail($sformatf("tx_record%0d reserved bits set on %010h", port, word));
+    if (tx_closed[port]) fail($sformatf("tx_record%0d valid while the port must be closed: %s", port, record_text(word)));
+    if (tx_logging) begin
+      tx_time_q[port].push_back(when);
+      tx_word_q[port].push_back(word);
+    end
+    conn = word[REC_CONN_HI:REC_CONN_LO];
+    if (trace) $display("%0.3f port %0d record %s", when, port, record_text(word));
+    if (uncertain_conn[conn]) begin
+      side_q[port].push_back(word);
+      return;
+    end
+    if (counted_conn[conn]) begin
+      counted_records[port]++;
+      return;
+    end
+    if (free_conn[conn]) begin
+      model.free_records[port].push_back(word);
+      return;
+    end
+    if (maybe_active[port]) begin
+      found = -1;
+      foreach (maybe_q[port][i]) if (found < 0 && maybe_q[port][i] == word) found = i;
+      if (found >= 0) begin
+        maybe_q[port].delete(found);
+        return;
+      end
+    end
+    if (tx_mode[port] == TX_SUBSEQUENCE) begin
+      found = -1;
+      foreach (model.expect_q[port][i]) if (found < 0 && model.expect_q[port][i] == word) found = i;
+      if (found < 0) fail($sformatf("port %0d: record %s is not among those expected", port, record_text(word)));
+      skipped[port] += found;
+      for (int i = 0; i <= found; i++) void'(model.expect_q[port].pop_front());
+      return;
+    end
+    if (model.expect_q[port].size() == 0)
+      fail($sformatf("port %0d: unexpected record %s", port, record_text(word)));
+    else if (model.expect_q[port][0] != word)
+      fail($sformatf("port %0d: record %s, expected %s", port, record_text(word),
+                     record_text(model.expect_q[port][0])));
+    void'(model.expect_q[port].pop_front());
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : g_tx
+    realtime change_time;
+    realtime fall_time;
+    initial begin
+      tx_mode[p] = TX_EXACT;
+      for (int c = p; c < CONNS; c += 4) begin
+        free_conn[c] = 1'b0;
+        counted_conn[c] = 1'b0;
+        uncertain_conn[c] = 1'b0;
+      end
+      skipped[p] = 0;
+      counted_records[p] = 0;
+      change_time = 0;
+      fall_time = 0;
+      tx_rise_time[p] = 0;
+    end
+    always @(posedge tx_fclk[p]) tx_rise_time[p] = $realtime;
+    always @(tx_record[p]) change_time = $realtime;
+    // The record is taken mid-cycle on the falling edge. Every change must lie within 60 ps of
+    // the rising edge that launched it.
+    always @(negedge tx_fclk[p]) begin
+      if (tx_align_judge[p] && change_time > fall_time &&
+          (change_time < tx_rise_time[p] - 0.06 || change_time > tx_rise_time[p] + 0.06))
+        fail($sformatf("tx_record%0d changed at %0.3f ns, away from the tx_fclk edge at %0.3f ns", p,
+                       change_time, tx_rise_time[p]));
+      fall_time = $realtime;
+      if (tx_judge[p] && tx_record[p][REC_VALID] === 1'b1) take_record(p, tx_record[p], $realtime);
+      else if (tx_judge[p] && $isunknown(tx_record[p][REC_VALID]))
+        fail($sformatf("tx_record%0d valid is unknown", p));
+    end
+  end
+
+  // transport send
+
+  logic [63:0] send_q [$];
+  longint arm_cycle [CONNS];
+  bit send_ignore = 1'b0;
+  bit send_pending = 1'b0;
+  bit send_closed = 1'b0;
+  bit send_judge = 1'b0;
+  longint send_count = 0;
+  longint send_last_cycle = 0;
+  bit send_logging = 1'b0;
+  longint send_cycle_q [$];
+  logic [63:0] send_word_q [$];
+
+  initial begin
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+      if (te_send_valid && snap_send_ready === 1'b1 && send_judge) begin
+        if (send_closed) fail("te_send transfer while the send path must be closed");
+        if (te_send_data[SEND_KIND_HI:SEND_KIND_LO] == 0) arm_cycle[te_send_data[SEND_CONN_HI:SEND_CONN_LO]] = cycle;
+        if (!send_ignore) model.send(te_send_data, cycle);
+        check_model();
+        send_count++;
+        send_last_cycle = cycle;
+        if (send_logging) begin
+          send_cycle_q.push_back(cycle);
+          send_word_q.push_back(te_send_data);
+        end
+        send_pending = 1'b0;
+      end
+      #(CORE_DRIVE);
+      if (!send_pending && send_q.size() != 0) begin
+        te_send_data = send_q.pop_front();
+        send_pending = 1'b1;
+      end
+      te_send_valid = send_pending;
+      if (!send_pending) te_send_data = {$urandom, $urandom};
+    end
+  end
+
+  // te_send_ready must not follow te_send_valid or te_send_data within a cycle
+  always @(te_send_ready)
+    if (send_judge && $realtime != core_edge_time)
+      fail($sformatf("te_send_ready changed at %0.3f ns, away from the core_clk edge", $realtime));
+
+  // transport retransmit
+
+  int retx_policy = 0;
+  bit retx_judge = 1'b0;
+  bit retx_closed = 1'b0;
+  bit retx_hold = 1'b0;
+  longint retx_first_seen = 0;
+  logic [63:0] retx_log_q [$];
+  longint retx_cycle_q [$];
+  logic [63:0] unmodelled_retx_q [$];
+  int retx_count [CONNS];
+  bit retx_ignore = 1'b0;
+  bit ack_watch [CONNS];
+  int ack_watch_port = 3;
+
+  initial for (int c = 0; c < CONNS; c++) begin
+    retx_count[c] = 0;
+    ack_watch[c] = 1'b0;
+    arm_cycle[c] = 0;
+  end
+
+  // acknowledges a watched record as soon as its retransmit is taken
+  initial begin
+    int seen;
+    int conn;
+    seen = 0;
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+      while (seen < retx_log_q.size()) begin
+        conn = retx_log_q[seen][RETX_CONN_HI:RETX_CONN_LO];
+        if (ack_watch[conn]) begin
+          ack_watch[conn] = 1'b0;
+          mac_word_q[ack_watch_port].push_back(ack_word(conn, retx_log_q[seen][RETX_PSN_HI:RETX_PSN_LO] + 32));
+          mac_kind_q[ack_watch_port].push_back(EV_MODELLED);
+        end
+        seen++;
+      end
+    end
+  end
+  longint unmodelled_cycle_q [$];
+
+  localparam int RETX_READY = 0;
+  localparam int RETX_RANDOM = 1;
+
+  initial begin
+    bit previous_valid;
+    bit previous_taken;
+    logic [63:0] previous_data;
+    previous_valid = 1'b0;
+    previous_taken = 1'b0;
+    previous_data = '0;
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+      if (retx_judge) begin
+        if (retx_closed && snap_retx_valid !== 1'b0) fail("te_retx_valid high while the banks must be closed");
+        if ($isunknown(snap_retx_valid)) fail("te_retx_valid unknown");
+        if (previous_valid && !previous_taken && (!snap_retx_valid || snap_retx_data != previous_data))
+          fail("te_retx request changed before it was taken");
+        if (snap_retx_valid && !(previous_valid && !previous_taken)) retx_first_seen = cycle;
+        previous_valid = snap_retx_valid;
+        previous_data = snap_retx_data;
+        previous_taken = snap_retx_valid && te_retx_ready;
+        if (previous_taken) take_retx(snap_retx_data, retx_first_seen);
+      end else begin
+        previous_valid = 1'b0;
+        previous_taken = 1'b0;
+      end
+      #(CORE_DRIVE);
+      if (retx_hold) te_retx_ready = 1'b0;
+      else if (retx_policy == RETX_RANDOM) te_retx_ready = $urandom_range(0, 3) != 0;
+      else te_retx_ready = 1'b1;
+    end
+  end
+
+  function automatic void take_retx(logic [63:0] word, longint seen);
+    string reason;
+    int conn;
+    conn = word[RETX_CONN_HI:RETX_CONN_LO];
+    if (trace) $display("%0.3f retransmit conn %0d psn %06h retry %0d seen at cycle %0d", $realtime, conn,
+                        word[RETX_PSN_HI:RETX_PSN_LO], word[RETX_RETRY_HI:RETX_RETRY_LO], seen);
+    if (retx_ignore) return;
+    retx_count[conn]++;
+    retx_log_q.push_back(word);
+    retx_cycle_q.push_back(seen);
+    if (model.unmodelled[conn]) begin
+      if (word[26:0] != 0) fail("reserved bits of te_retx_data set");
+      unmodelled_retx_q.push_back(word);
+      unmodelled_cycle_q.push_back(seen);
+      model.bank_counter[conn % 4][BC_RETX]++;
+      return;
+    end
+    reason = model.retransmit(word, seen);
+    if (reason != "") fail(reason);
+  endfunction
+
+  // register port
+
+  bit axi_judge = 1'b0;
+  bit axi_closed = 1'b0;
+  bit write_taken_before = 1'b0;
+  bit read_taken_before = 1'b0;
+  bit bvalid_before = 1'b0;
+  bit bready_before = 1'b0;
+  bit rvalid_before = 1'b0;
+  bit rready_before = 1'b0;
+  logic [31:0] rdata_before;
+  longint axi_edges = 0;
+  longint write_taken_edge = -1;
+  longint read_taken_edge = -1;
+
+  initial begin
+    wait (settings_ready);
+    forever begin
+      @(posedge axi_aclk);
+      axi_edges++;
+      if (axi_judge) begin
+        if ($isunknown({snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid}))
+          fail("register port handshake output unknown");
+        if (axi_closed && (snap_awready || snap_wready || snap_arready || snap_bvalid || snap_rvalid))
+          fail("register port not closed during or right after axi_rst_n");
+        if (snap_awready != snap_wready) fail("axi_awready and axi_wready differ");
+        if (snap_awready && !(axi_awvalid && axi_wvalid)) fail("axi_awready high without both write valids");
+        if (write_taken_before && !snap_bvalid) fail("write response missing in the cycle after the write");
+        if (bvalid_before && !bready_before && !snap_bvalid) fail("axi_bvalid dropped before axi_bready");
+        if (snap_bvalid && snap_bresp != 2'b00) fail("axi_bresp not OKAY");
+        if (read_taken_before && !snap_rvalid) fail("read data missing in the cycle after the read address");
+        if (rvalid_before && !rready_before && (!snap_rvalid || snap_rdata != rdata_before))
+          fail("read response changed before axi_rready");
+        if (snap_rvalid && snap_rresp != 2'b00) fail("axi_rresp not OKAY");
+        if (snap_arready && snap_rvalid && !axi_rready) fail("read address taken while a read response waits");
+      end
+      write_taken_before = axi_awvalid && axi_wvalid && snap_awready && snap_wready;
+      read_taken_before = axi_arvalid && snap_arready;
+      if (write_taken_before) write_taken_edge = axi_edges;
+      if (read_taken_before) read_taken_edge = axi_edges;
+      bvalid_before = snap_bvalid;
+      bready_before = axi_bready;
+      rvalid_before = snap_rvalid;
+      rready_before = axi_rready;
+      rdata_before = snap_rdata;
+    end
+  end
+
+  task automatic axi_edge();
+    @(posedge axi_aclk);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input bit update_model = 1'b1);
+    int waited;
+    axi_edge();
+    #(CORE_DRIVE);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_bready = 1'b1;
+    waited = 0;
+    do begin
+      axi_edge();
+      waited++;
+      if (waited > 64) fail($sformatf("write to %04h not taken", address));
+    end while (!(snap_awready && snap_wready));
+    #(CORE_DRIVE);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_wdata = {$urandom};
+    axi_awaddr = $urandom;
+    axi_edge();
+    if (!snap_bvalid) fail("no write response");
+    if (update_model) model.write_register(address, data, strobe);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data);
+    int waited;
+    axi_edge();
+    #(CORE_DRIVE);
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    axi_rready = 1'b1;
+    waited = 0;
+    do begin
+      axi_edge();
+      waited++;
+      if (waited > 64) fail($sformatf("read of %04h not taken", address));
+    end while (!snap_arready);
+    #(CORE_DRIVE);
+    axi_arvalid = 1'b0;
+    axi_araddr = $urandom;
+    axi_edge();
+    if (!snap_rvalid) fail("no read response");
+    data = snap_rdata;
+  endtask
+
+  task automatic read_check(input logic [15:0] address, input logic [31:0] expected, input string what = "");
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected) fail($sformatf("register %04h %s read %08h, expected %08h", address, what, data, expected));
+  endtask
+
+  // settings take effect within four core cycles of the write response
+  task automatic write_config(input logic [15:0] address, input logic [31:0] data);
+    axi_write(address, data);
+    cycles(8);
+  endtask
+
+  // timing helpers
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(posedge core_clk);
+  endtask
+
+  task automatic rx_cycles(input int port, input int count);
+    repeat (count) @(posedge rx_fclk[port]);
+  endtask
+
+  task automatic mac_push(input int port, input logic [71:0] word, input int kind = EV_MODELLED);
+    mac_word_q[port].push_back(word);
+    mac_kind_q[port].push_back(kind);
+  endtask
+
+  function automatic bit mac_idle();
+    for (int p = 0; p < 4; p++) if (mac_word_q[p].size() != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic mac_wait(input int port = -1);
+    while (port < 0 ? !mac_idle() : mac_word_q[port].size() != 0) cycles(1);
+  endtask
+
+  task automatic send_push(input logic [63:0] word);
+    send_q.push_back(word);
+  endtask
+
+  task automatic send_wait();
+    while (send_q.size() != 0 || send_pending) cycles(1);
+  endtask
+
+  // waits for the traffic to settle and checks that every expected record came out
+  task automatic drain(input int quiet_cycles = 300);
+    mac_wait();
+    send_wait();
+    cycles(quiet_cycles);
+    for (int p = 0; p < 4; p++)
+      if (tx_mode[p] == TX_EXACT && model.expect_q[p].size() != 0)
+        fail($sformatf("port %0d: %0d records missing, first %s", p, model.expect_q[p].size(),
+                       record_text(model.expect_q[p][0])));
+  endtask
+
+  function automatic logic [15:0] port_counter_address(int port, int index);
+    return 16'h0100 + 16'(port * 32 + index * 4);
+  endfunction
+
+  function automatic logic [15:0] bank_counter_address(int bank, int index);
+    return 16'h0200 + 16'(bank * 32 + index * 4);
+  endfunction
+
+  task automatic check_counters();
+    string names [5] = '{"FIFO_DROP", "BAD_EVENT", "NACK_SENT", "ACK_SENT", "RECORD_DROP"};
+    string bank_names [6] = '{"DUPLICATE", "BEYOND_WINDOW", "ARM_REFUSED", "RETX_SENT", "LATENESS_MAX", "SEND_BAD"};
+    logic [31:0] data;
+    check_model();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 5; i++)
+        read_check(port_counter_address(p, i), model.read_register(port_counter_address(p, i)),
+                   $sformatf("(%s of port %0d)", names[i], p));
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 6; i++)
+        if (i != BC_LATENESS)
+          read_check(bank_counter_address(b, i), model.read_register(bank_counter_address(b, i)),
+                     $sformatf("(%s of bank %0d)", bank_names[i], b));
+        else begin
+          axi_read(bank_counter_address(b, i), data);
+          if (data[31:8] != 0) fail($sformatf("LATENESS_MAX of bank %0d reads %08h", b, data));
+        end
+  endtask
+
+  // background checks and watchdog
+
+  initial begin
+    int conn;
+    wait (settings_ready);
+    while (!sim_stop) begin
+      cycles(64);
+      check_model();
+      if (retx_judge && !retx_hold) begin
+        conn = model.overdue(cycle);
+        if (conn >= 0)
+          fail($sformatf("retransmit of conn %0d psn %06h overdue: due by cycle %0d", conn, model.base[conn],
+                         model.due_high[conn] + model.slack[conn % 4]));
+      end
+      if (cycle > watchdog_cycles) fail("watchdog: run took too long");
+    end
+  end
+
+  // resets and start-up
+
+  longint core_release_cycle = 0;
+
+  // holds a reset low until it has seen its minimum number of edges of every clock it names
+  task automatic hold_reset(input int core_edges, input int rx_edges_needed, input bit [3:0] rx_ports);
+    longint core_start;
+    longint rx_start [4];
+    bit done;
+    core_start = cycle;
+    for (int p = 0; p < 4; p++) rx_start[p] = rx_edges[p];
+    do begin
+      #(0.1);
+      done = cycle - core_start >= core_edges;
+      for (int p = 0; p < 4; p++)
+        if (rx_ports[p] && rx_run[p] && rx_edges[p] - rx_start[p] < rx_edges_needed) done = 1'b0;
+    end while (!done);
+  endtask
+
+  // checks te_send_ready after the release of core_rst_n: low for the RAM clear, then high
+  task automatic wait_banks_ready(input longint release_cycle);
+    while (snap_send_ready !== 1'b1) begin
+      cycles(1);
+      if (cycle - release_cycle > 256 + 48) fail("te_send_ready not high after the RAM clear");
+    end
+    if (cycle - release_cycle < 256)
+      fail($sformatf("te_send_ready high %0d cycles after core reset release, before the RAM clear ended",
+                     cycle - release_cycle));
+  endtask
+
+  task automatic start_up(input bit minimum);
+    longint release_cycle;
+    logic [31:0] data;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    rx_rst_n = '0;
+    wait (settings_ready);
+    cycles(2);
+    if (minimum) hold_reset(16, 8, 4'hF);
+    else hold_reset(64, 40, 4'hF);
+    #(0.27);
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    rx_rst_n = 4'hF;
+    release_cycle = cycle;
+    core_release_cycle = cycle;
+    send_judge = 1'b1;
+    send_closed = 1'b1;
+    retx_judge = 1'b1;
+    retx_closed = 1'b1;
+    cycles(8);
+    axi_judge = 1'b1;
+    while (snap_send_ready !== 1'b1) begin
+      cycles(1);
+      if (cycle - release_cycle > 256 + 48) fail("te_send_ready not high after the RAM clear");
+    end
+    if (cycle - release_cycle < 256)
+      fail($sformatf("te_send_ready high %0d cycles after reset release", cycle - release_cycle));
+    send_closed = 1'b0;
+    retx_closed = 1'b0;
+    cycles(40);
+    tx_judge = 4'hF;
+    tx_align_judge = 4'hF;
+    axi_read(ADDR_STATUS, data);
+    if (data !== 32'h0000_0F01) fail($sformatf("STATUS reads %08h after start-up, expected 00000f01", data));
+  endtask
+
+  // run selection
+
+  initial begin
+    wait (settings_ready);
+    $display("test %s, core_clk %0.3f ns, rx_fclk %0.3f %0.3f %0.3f %0.3f ns", test_name, core_period,
+             rx_period[0], rx_period[1], rx_period[2], rx_period[3]);
+    case (test_name)
+      "basic": test_basic();
+      "window": test_window();
+      "bypass": test_bypass();
+      "nack": test_nack();
+      "wheel": test_wheel();
+      "burst": test_burst();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(200);
+    check_counters();
+    $display("test %s done at cycle %0d", test_name, cycle);
+    if (failures != 0) $display("BENCH FAIL %0d checks failed", failures);
+    else $display("BENCH PASS");
+    sim_stop = 1'b1;
+  end
+
+  // tests
+
+  logic [23:0] next_psn [CONNS];
+
+  initial for (int c = 0; c < CONNS; c++) next_psn[c] = '0;
+
+  task automatic send_in_order(input int port, input int conn, input int count, input int ack_every = 0);
+    for (int i = 0; i < count; i++) begin
+      mac_push(port, data_word(conn, next_psn[conn], ack_every != 0 && i % ack_every == ack_every - 1));
+      next_psn[conn] = next_psn[conn] + 1;
+    end
+  endtask
+
+  task automatic send_psn(input int port, input int conn, input logic [23:0] psn, input bit ack_request = 1'b0);
+    mac_push(port, data_word(conn, psn, ack_request));
+  endtask
+
+  // a read and a write on one register, presented so that both are taken on one axi_aclk edge
+  task automatic same_cycle(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] new_value;
+    bit aligned;
+    int read_delay;
+    int write_delay;
+    aligned = 1'b0;
+    for (int lead = 0; lead < 7 && !aligned; lead++) begin
+      old_value = model.read_register(address);
+      read_delay = lead < 4 ? lead : 0;
+      write_delay = lead < 4 ? 0 : lead - 3;
+      axi_edge();
+      fork
+        begin
+          repeat (write_delay) axi_edge();
+          #(CORE_DRIVE);
+          axi_awvalid = 1'b1;
+          axi_awaddr = address;
+          axi_wvalid = 1'b1;
+          axi_wdata = value;
+          axi_wstrb = 4'hF;
+          axi_bready = 1'b1;
+          do axi_edge(); while (!(snap_awready && snap_wready));
+          #(CORE_DRIVE);
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+        end
+        begin
+          repeat (read_delay) axi_edge();
+          #(CORE_DRIVE);
+          axi_arvalid = 1'b1;
+          axi_araddr = address;
+          axi_rready = 1'b1;
+          do axi_edge(); while (!snap_arready);
+          #(CORE_DRIVE);
+          axi_arvalid = 1'b0;
+          axi_edge();
+          data = snap_rdata;
+        end
+      join
+      model.write_register(address, value, 4'hF);
+      new_value = model.read_register(address);
+      if (write_taken_edge == read_taken_edge) begin
+        aligned = 1'b1;
+        if (data !== old_value)
+          fail($sformatf("read of %04h taken with a write in one cycle returned %08h, expected the old %08h",
+                         address, data, old_value));
+      end else if (data !== old_value && data !== new_value) begin
+        fail($sformatf("read of %04h returned %08h, neither old %08h nor new %08h", address, data, old_value, new_value));
+      end
+      read_check(address, new_value, "(after the write)");
+      axi_write(address, old_value);
+    end
+    if (!aligned) fail($sformatf("could not take a read and a write of %04h on one edge", address));
+  endtask
+
+  task automatic response_backpressure();
+    logic [31:0] data;
+    // write response held until axi_bready
+    axi_edge();
+    #(CORE_DRIVE);
+    axi_bready = 1'b0;
+    axi_awvalid = 1'b1;
+    axi_awaddr = ADDR_REORDER;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'd17;
+    axi_wstrb = 4'hF;
+    do axi_edge(); while (!(snap_awready && snap_wready));
+    #(CORE_DRIVE);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    repeat (6) axi_edge();
+    if (!snap_bvalid) fail("write response not held while axi_bready is low");
+    #(CORE_DRIVE);
+    axi_bready = 1'b1;
+    repeat (2) axi_edge();
+    if (snap_bvalid) fail("write response still valid after it was taken");
+    model.write_register(ADDR_REORDER, 32'd17, 4'hF);
+
+    // read response held until axi_rready, and no read address taken meanwhile
+    #(CORE_DRIVE);
+    axi_rready = 1'b0;
+    axi_arvalid = 1'b1;
+    axi_araddr = ADDR_REORDER;
+    do axi_edge(); while (!snap_arready);
+    #(CORE_DRIVE);
+    axi_araddr = ADDR_ID;
+    repeat (6) axi_edge();
+    if (!snap_rvalid || snap_rdata !== 32'd17) fail("read response not held while axi_rready is low");
+    if (read_taken_edge == axi_edges) fail("second read address taken while a response waits");
+    #(CORE_DRIVE);
+    axi_rready = 1'b1;
+    do axi_edge(); while (!snap_arready);
+    #(CORE_DRIVE);
+    axi_arvalid = 1'b0;
+    axi_edge();
+    if (!snap_rvalid || snap_rdata !== 32'h4E52_0001) fail("read after a held response returned the wrong data");
+    write_config(ADDR_REORDER, 32'd8);
+  endtask
+
+  task automatic random_traffic(input int events, input int first_conn, input int conns_per_port);
+    int conn;
+    logic [23:0] psn;
+    for (int i = 0; i < events; i++)
+      for (int p = 0; p < 4; p++) begin
+        conn = first_conn + p * conns_per_port + $urandom_range(0, conns_per_port - 1);
+        case ($urandom_range(0, 9))
+          0: psn = next_psn[conn] - $urandom_range(1, 40);
+          1, 2: psn = next_psn[conn] + $urandom_range(1, 12);
+          default: begin
+            psn = next_psn[conn];
+            next_psn[conn] = next_psn[conn] + 1;
+          end
+        endcase
+        mac_push(p, data_word(conn, psn, $urandom_range(0, 5) == 0));
+      end
+  endtask
+
+  task automatic test_basic();
+    logic [15:0] unmapped [12] = '{16'h0018, 16'h001C, 16'h0040, 16'h00FC, 16'h0114, 16'h0118,
+                                   16'h011C, 16'h0218, 16'h021C, 16'h0280, 16'h0300, 16'hFFFC};
+    int base;
+    start_up(1'b0);
+
+    // reset values and the map
+    read_check(ADDR_ID, 32'h4E52_0001, "(ID)");
+    read_check(ADDR_REORDER, 32'd8, "(REORDER)");
+    read_check(ADDR_COALESCE, 32'd4, "(COALESCE)");
+    read_check(ADDR_TICK, 32'd1024, "(TICK)");
+    read_check(ADDR_RTO, 32'h0040_0406, "(RTO)");
+    check_counters();
+    foreach (unmapped[i]) read_check(unmapped[i], 32'h0, "(no register)");
+
+    // writes and byte strobes
+    axi_write(ADDR_TICK, 32'h1234_5678, 4'b0001);
+    read_check(ADDR_TICK, 32'h0000_0478);
+    axi_write(ADDR_TICK, 32'h1234_5678, 4'b0010);
+    read_check(ADDR_TICK, 32'h0000_5678);
+    axi_write(ADDR_TICK, 32'hFFFF_FFFF, 4'b0000);
+    read_check(ADDR_TICK, 32'h0000_5678);
+    axi_write(ADDR_TICK, 32'hFFFF_FFFF, 4'b1100);
+    read_check(ADDR_TICK, 32'h0000_5678);
+    axi_write(ADDR_REORDER, 32'hFFFF_FFFF);
+    read_check(ADDR_REORDER, 32'h0000_007F);
+    axi_write(ADDR_COALESCE, 32'hFFFF_FFF3);
+    read_check(ADDR_COALESCE, 32'h0000_0003);
+    axi_write(ADDR_RTO, 32'hFFFF_FFFF, 4'b0100);
+    read_check(ADDR_RTO, 32'h00FF_0406);
+    axi_write(ADDR_RTO, 32'hFFFF_FFFF, 4'b1011);
+    read_check(ADDR_RTO, 32'h00FF_FF0F);
+
+    // read-only and unmapped addresses ignore writes
+    axi_write(ADDR_ID, 32'h0);
+    read_check(ADDR_ID, 32'h4E52_0001, "(ID after a write)");
+    axi_write(ADDR_STATUS, 32'h0);
+    read_check(ADDR_STATUS, 32'h0000_0F01, "(STATUS after a write)");
+    axi_write(port_counter_address(1, PC_ACK), 32'hFFFF);
+    axi_write(bank_counter_address(2, BC_RETX), 32'hFFFF);
+    axi_write(16'h0018, 32'hFFFF_FFFF);
+    foreach (unmapped[i]) read_check(unmapped[i], 32'h0, "(no register, after writes)");
+    check_counters();
+
+    same_cycle(ADDR_REORDER, 32'd21);
+    same_cycle(ADDR_TICK, 32'h0000_0100);
+    response_backpressure();
+
+    write_config(ADDR_REORDER, 32'd8);
+    write_config(ADDR_COALESCE, 32'd4);
+    write_config(ADDR_TICK, 32'd1024);
+    write_config(ADDR_RTO, 32'h0040_0406);
+
+    // coalescing, displacement, duplicates and ack_request on every port
+    for (int p = 0; p < 4; p++) begin
+      base = 64 * p;
+      send_in_order(p, base, 10);
+      send_in_order(p, base + 16, 3);
+      send_in_order(p, base + 5, 2, 2);
+      send_in_order(p, base, 1);
+      send_psn(p, base, 24'd3);
+      send_in_order(p, base, 3);
+      send_psn(p, base + 10, 24'd2);
+      send_psn(p, base + 10, 24'd1);
+      send_psn(p, base + 10, 24'd0);
+      send_psn(p, base + 10, 24'd2);
+      send_psn(p, base + 10, 24'd5, 1'b1);
+      next_psn[base + 10] = 24'd3;
+      send_in_order(p, base + 15, 5, 1);
+      send_in_order(p, base + 10, 6);
+    end
+    drain();
+
+    write_config(ADDR_COALESCE, 32'd1);
+    for (int p = 0; p < 4; p++) send_in_order(p, 64 * p + 20, 6);
+    drain();
+    write_config(ADDR_COALESCE, 32'd0);
+    for (int p = 0; p < 4; p++) send_in_order(p, 64 * p + 20, 6);
+    drain();
+    write_config(ADDR_COALESCE, 32'd15);
+    for (int p = 0; p < 4; p++) begin
+      send_in_order(p, 64 * p + 24, 20);
+      send_in_order(p, 64 * p + 40, 2);
+      send_in_order(p, 64 * p + 24, 1, 1);
+    end
+    drain();
+    write_config(ADDR_COALESCE, 32'd4);
+    random_traffic(300, 256, 24);
+    drain();
+    check_counters();
+  endtask
+
+  // connections kept for blocking traffic: never advanced, so PSN ffffff is always a duplicate
+  function automatic int blocker_conn(int bank);
+    return 1020 + bank;
+  endfunction
+
+  task automatic blockers(input int bank, input int count, input bit [3:0] ports = 4'hF);
+    for (int p = 0; p < 4; p++)
+      if (ports[p]) repeat (count) mac_push(p, data_word(blocker_conn(bank), 24'hFF_FFFF));
+  endtask
+
+  task automatic open_conn(input int conn, input logic [23:0] psn);
+    send_push(send_word(1, conn, psn));
+    next_psn[conn] = psn;
+  endtask
+
+  task automatic arm(input int conn, input logic [23:0] psn, input int port = 0, input int path = 0);
+    send_push(send_word(0, conn, psn, port, path));
+  endtask
+
+  task automatic ack_event(input int port, input int conn, input logic [23:0] psn, input int path = 0,
+                           input int rtt = 0);
+    mac_push(port, ack_word(conn, psn, path, rtt));
+  endtask
+
+  task automatic ticks(input int count);
+    cycles(count * model.tick_cycles());
+  endtask
+
+  task automatic clear_logs();
+    for (int p = 0; p < 4; p++) begin
+      tx_time_q[p].delete();
+      tx_word_q[p].delete();
+      launch_time_q[p].delete();
+      launch_word_q[p].delete();
+    end
+  endtask
+
+  // Fits a train of logged records of one connection, assumed built `spacing` core cycles apart, to the
+  // rx_fclk grid on which they leave. Returns the interval of the build time of the train's first record
+  // (in ns, up to a constant of the port); low > high when no fit exists.
+  task automatic train_fit(input int port, input int conn, input int first, input int count, input int spacing,
+                           output real low, output real high);
+    real u;
+    int index;
+    int taken;
+    low = -1.0e30;
+    high = 1.0e30;
+    index = 0;
+    taken = 0;
+    foreach (tx_word_q[port][i]) begin
+      if (tx_word_q[port][i][REC_CONN_HI:REC_CONN_LO] != conn) continue;
+      if (index >= first && taken < count) begin
+        u = tx_time_q[port][i] - taken * spacing * core_period;
+        if (u - rx_period[port] > low) low = u - rx_period[port];
+        if (u < high) high = u;
+        taken++;
+      end
+      index++;
+    end
+    if (taken < count) begin
+      low = 1.0;
+      high = 0.0;
+    end
+    low = low - 0.002;
+    high = high + 0.002;
+  endtask
+
+  function automatic int records_of(int port, int conn);
+    int count;
+    count = 0;
+    foreach (tx_word_q[port][i]) if (tx_word_q[port][i][REC_CONN_HI:REC_CONN_LO] == conn) count++;
+    return count;
+  endfunction
+
+  // free-order section: events of one connection from several ports, in an order the design chooses
+  task automatic free_begin(input int conn, input bit [3:0] ports);
+    for (int p = 0; p < 4; p++)
+      if (ports[p] && model.tables[p][conn % 16 / 4].valid && model.tables[p][conn % 16 / 4].conn != conn)
+        fail($sformatf("bench: coalescing entry of conn %0d on port %0d not empty", conn, p));
+    free_conn[conn] = 1'b1;
+  endtask
+
+  task automatic free_end(input int conn);
+    drain();
+    free_conn[conn] = 1'b0;
+    if (!model.solve_free(conn)) begin
+      for (int p = 0; p < 4; p++) begin
+        foreach (model.free_events[p][i])
+          $display("  port %0d event psn %06h ack_request %0d", p, model.free_events[p][i][EV_PSN_HI:EV_PSN_LO],
+                   model.free_events[p][i][EV_ACKREQ]);
+        foreach (model.free_records[p][i]) $display("  port %0d record %s", p, record_text(model.free_records[p][i]));
+      end
+      fail($sformatf("records of conn %0d fit no order of its events (%0d solver steps)", conn, model.solver_steps));
+    end
+    $display("free-order section of conn %0d resolved in %0d steps", conn, model.solver_steps);
+  endtask
+
+  task automatic free_psn(input int port, input int conn, input logic [23:0] psn, input bit ack_request = 1'b0);
+    mac_push(port, data_word(conn, psn, ack_request), EV_FREE);
+  endtask
+
+  // window rules
+
+  task automatic window_sequence(input int port, input int conn, input logic [23:0] start);
+    send_psn(port, conn, start - 1, 1'b1);
+    send_psn(port, conn, start + 5);
+    send_psn(port, conn, start + 5);
+    send_psn(port, conn, start + 127);
+    send_psn(port, conn, start + 128);
+    send_psn(port, conn, start + 24'h7F_FFFF);
+    send_psn(port, conn, start + 24'h80_0000);
+    send_psn(port, conn, start + 24'h80_0001, 1'b1);
+    send_psn(port, conn, start);
+    send_psn(port, conn, start, 1'b1);
+    for (int k = 1; k < 127; k++) if (k != 5) send_psn(port, conn, start + k, k % 16 == 0);
+    send_psn(port, conn, start + 128, 1'b1);
+    send_psn(port, conn, start + 255);
+    send_psn(port, conn, start + 256);
+    send_psn(port, conn, start + 257);
+    send_psn(port, conn, start + 127, 1'b1);
+    send_psn(port, conn, start + 129, 1'b1);
+  endtask
+
+  task automatic test_window();
+    logic [23:0] starts [8] = '{24'hFF_FFF0, 24'hFF_FF81, 24'h00_0005, 24'd1000, 24'h7F_FFF0, 24'hFF_FFFF,
+                                24'h80_0010, 24'h3F_FF80};
+    start_up(1'b0);
+    for (int i = 0; i < 8; i++) open_conn(300 + 5 * i, starts[i]);
+    send_wait();
+    cycles(100);
+    for (int i = 0; i < 8; i++) window_sequence(i % 4, 300 + 5 * i, starts[i]);
+    drain();
+    check_counters();
+
+    // late copy below the expected PSN with the missing PSN 128 above it
+    open_conn(360, 24'd1000);
+    send_wait();
+    cycles(100);
+    send_psn(0, 360, 24'd990, 1'b1);
+    for (int k = 0; k < 118; k++) send_psn(0, 360, 24'd1001 + k);
+    send_psn(0, 360, 24'd1000, 1'b1);
+    send_psn(0, 360, 24'd1119, 1'b1);
+    drain();
+
+    write_config(ADDR_REORDER, 32'd0);
+    for (int i = 0; i < 4; i++) window_sequence(i, 400 + 7 * i, 24'hFF_FFC0 + 24'(i * 20));
+    drain();
+    check_counters();
+  endtask
+
+  // same connection back to back
+
+  task automatic test_bypass();
+    real low;
+    real high;
+    int count;
+    int earlier [4];
+    start_up(1'b0);
+    tx_logging = 1'b1;
+
+    // one port, one connection, from a backlog so that the bank sees the events back to back
+    clear_logs();
+    blockers(3, 10);
+    for (int k = 0; k < 24; k++) send_psn(0, 0, k, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      send_psn(0, 8, 4 * k + 2, 1'b1);
+      send_psn(0, 8, 4 * k, 1'b1);
+      send_psn(0, 8, 4 * k + 1, 1'b1);
+      send_psn(0, 8, 4 * k + 3, 1'b1);
+    end
+    for (int k = 0; k < 6; k++) for (int j = 3; j >= 0; j--) send_psn(1, 1, 4 * k + j, 1'b1);
+    for (int k = 0; k < 12; k++) begin
+      send_psn(2, 2, k, 1'b1);
+      send_psn(2, 2, k, 1'b1);
+    end
+    for (int k = 0; k < 12; k++) begin
+      send_psn(3, 3, 2 * k + 1);
+      send_psn(3, 3, 2 * k, 1'b1);
+    end
+    drain();
+    for (int p = 0; p < 3; p++) begin
+      count = records_of(p, p);
+      train_fit(p, p, 1, 16, 2, low, high);
+      if (low > high)
+        fail($sformatf("port %0d: back-to-back events on conn %0d were not taken one every two core cycles", p, p));
+      $display("port %0d: %0d records of conn %0d, 16 of them leave at one per two core cycles", p, count, p);
+    end
+    check_counters();
+
+    // four connections of one bank whose entries differ only above bit 3, meeting at the bank
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < 4; p++) begin
+        send_psn(p, 12 + 64 * p, 4 * k + 2, 1'b1);
+        send_psn(p, 12 + 64 * p, 4 * k, 1'b1);
+        send_psn(p, 12 + 64 * p, 4 * k + 1, 1'b1);
+        send_psn(p, 12 + 64 * p, 4 * k + 3, 1'b1);
+      end
+    drain();
+
+    // ACK events and packet events of one connection interleaved on one port
+    blockers(3, 8);
+    for (int k = 0; k < 8; k++) begin
+      ack_event(0, 4, 24'd100 + k);
+      send_psn(0, 4, k, k % 2);
+      ack_event(0, 4, 24'd200);
+    end
+    drain();
+
+    // two ports on one connection
+    blockers(3, 8);
+    free_begin(100, 4'b0011);
+    for (int k = 0; k < 16; k++) begin
+      free_psn(0, 100, 2 * k, 1'b1);
+      free_psn(1, 100, 2 * k + 1, 1'b1);
+    end
+    free_end(100);
+
+    // four ports on one connection, with a loss, a late retransmit, duplicates and coalescing
+    blockers(3, 6);
+    free_begin(104, 4'b1111);
+    for (int k = 0; k < 48; k++) if (k != 20) free_psn(k % 4, 104, k, 1'b1);
+    free_psn(3, 104, 5, 1'b1);
+    free_psn(2, 104, 20, 1'b1);
+    free_psn(1, 104, 47, 1'b1);
+    free_end(104);
+    check_counters();
+
+    // event FIFO overflow: four ports at the MAC rate into one bank
+    for (int p = 0; p < 4; p++) begin
+      earlier[p] = counted_records[p];
+      counted_sent[p] = 0;
+    end
+    counted_conn[blocker_conn(1)] = 1'b1;
+    for (int p = 0; p < 4; p++) repeat (60) mac_push(p, data_word(blocker_conn(1), 24'hFF_FFFF), EV_COUNTED);
+    drain();
+    counted_conn[blocker_conn(1)] = 1'b0;
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      model.port_counter[p][PC_FIFO_DROP] += 60 - (counted_records[p] - earlier[p]);
+      model.port_counter[p][PC_ACK] += counted_records[p] - earlier[p];
+      model.bank_counter[1][BC_DUPLICATE] += counted_records[p] - earlier[p];
+      count += 60 - (counted_records[p] - earlier[p]);
+    end
+    $display("event FIFO overflow: %0d events dropped", count);
+    if (count == 0) fail("bench: four ports into one bank did not fill an event FIFO");
+    check_counters();
+
+    // record FIFO overflow: two records per event at the full pop rate
+    blockers(3, 12);
+    tx_mode[2] = TX_SUBSEQUENCE;
+    skipped[2] = 0;
+    for (int k = 8; k < 40; k++) send_psn(2, 6, k, 1'b1);
+    drain();
+    skipped[2] += model.expect_q[2].size();
+    model.expect_q[2].delete();
+    tx_mode[2] = TX_EXACT;
+    model.port_counter[2][PC_RECORD_DROP] += skipped[2];
+    $display("record FIFO overflow: %0d records dropped", skipped[2]);
+    if (skipped[2] == 0) fail("bench: the record FIFO of port 2 never overflowed");
+    for (int k = 0; k < 8; k++) send_psn(2, 6, k, k == 7);
+    drain();
+    check_counters();
+  endtask
+
+  // NACK rule
+
+  task automatic test_nack();
+    start_up(1'b0);
+    // reordering within the distance
+    for (int k = 0; k < 8; k++) begin
+      send_psn(0, 12, 2 * k + 1);
+      send_psn(0, 12, 2 * k);
+    end
+    for (int k = 16; k < 24; k++) send_psn(0, 12, 39 - k + 16 - 16);
+    for (int k = 0; k < 8; k++) send_psn(0, 12, 16 + (k + 3) % 8);
+    // one loss, one NACK
+    for (int k = 0; k < 31; k++) if (k != 10) send_psn(1, 13, k);
+    send_psn(1, 13, 10, 1'b1);
+    // two losses in a row
+    for (int k = 0; k < 20; k++) if (k != 5 && k != 6) send_psn(2, 14, k);
+    send_psn(2, 14, 6);
+    send_psn(2, 14, 5, 1'b1);
+    // reordered by exactly the distance
+    send_psn(3, 15, 8);
+    for (int k = 0; k < 8; k++) send_psn(3, 15, k);
+    send_psn(3, 15, 9, 1'b1);
+    drain();
+    check_counters();
+
+    write_config(ADDR_REORDER, 32'd1);
+    for (int k = 0; k < 12; k++) send_psn(k % 4, 16 + 4 * (k % 4), k % 4 == 3 ? k : 2 * k);
+    for (int p = 0; p < 4; p++) for (int k = 0; k < 6; k++) send_psn(p, 40 + p, k ^ 1, k == 5);
+    drain();
+    write_config(ADDR_REORDER, 32'd127);
+    for (int k = 1; k < 128; k++) send_psn(0, 44, k);
+    send_psn(0, 44, 0, 1'b1);
+    send_psn(1, 45, 130);
+    send_psn(1, 45, 127, 1'b1);
+    drain();
+    write_config(ADDR_REORDER, 32'd0);
+    for (int k = 1; k < 40; k++) send_psn(2, 46, k);
+    send_psn(2, 46, 0, 1'b1);
+    drain();
+    write_config(ADDR_REORDER, 32'd8);
+    check_counters();
+
+    // a loss seen from four ports draws exactly one NACK
+    free_begin(200, 4'b1111);
+    for (int k = 0; k < 40; k++) if (k != 9) free_psn(k % 4, 200, k, 1'b1);
+    free_psn(1, 200, 9, 1'b1);
+    free_end(200);
+    // reordering across ports within the distance draws none
+    free_begin(204, 4'b1111);
+    for (int k = 0; k < 40; k++) free_psn(k % 4, 204, k ^ 3, 1'b1);
+    free_end(204);
+    for (int p = 0; p < 4; p++) if (model.port_counter[p][PC_NACK] > 20) fail("bench: NACK count out of range");
+    check_counters();
+  endtask
+
+  // waits until a connection has seen `count` retransmits
+  task automatic wait_retx(input int conn, input int count, input int limit_ticks = 40);
+    longint start;
+    start = cycle;
+    while (retx_count[conn] < count) begin
+      cycles(1);
+      if (cycle - start > limit_ticks * model.tick_cycles())
+        fail($sformatf("retransmit %0d of conn %0d not seen within %0d ticks", count, conn, limit_ticks));
+    end
+  endtask
+
+  function automatic int unmodelled_retx_of(int conn, output longint first_seen, output logic [63:0] first_word);
+    int count;
+    count = 0;
+    first_seen = 0;
+    first_word = '0;
+    foreach (unmodelled_retx_q[i])
+      if (unmodelled_retx_q[i][RETX_CONN_HI:RETX_CONN_LO] == conn) begin
+        if (count == 0) begin
+          first_seen = unmodelled_cycle_q[i];
+          first_word = unmodelled_retx_q[i];
+        end
+        count++;
+      end
+    return count;
+  endfunction
+
+  // ends the records of connections kept outside the model and hands them back to it
+  task automatic retire_unmodelled(input int first, input int count, input int step);
+    for (int i = 0; i < count; i++) open_conn(first + step * i, 24'h0);
+    send_wait();
+    cycles(40);
+    for (int i = 0; i < count; i++) begin
+      model.unmodelled[first + step * i] = 1'b0;
+      model.live[first + step * i] = 1'b0;
+      model.retry[first + step * i] = 0;
+      ack_watch[first + step * i] = 1'b0;
+    end
+  endtask
+
+  // Checks a race sweep: at most one retransmit per connection, of the armed PSN with retry 1, and not
+  // before the timeout.
+  task automatic check_sweep(input int first, input int count, input int step, input logic [23:0] psn,
+                             input int timeout_ticks, input string what);
+    longint seen;
+    logic [63:0] word;
+    int total;
+    int retransmitted;
+    retransmitted = 0;
+    for (int i = 0; i < count; i++) begin
+      total = unmodelled_retx_of(first + step * i, seen, word);
+      if (total > 1)
+        fail($sformatf("%s: conn %0d retransmitted %0d times after its ACK", what, first + step * i, total));
+      if (total == 1) begin
+        retransmitted++;
+        if (word[RETX_PSN_HI:RETX_PSN_LO] != psn || word[RETX_RETRY_HI:RETX_RETRY_LO] != 1)
+          fail($sformatf("%s: conn %0d retransmit psn %06h retry %0d", what, first + step * i,
+                         word[RETX_PSN_HI:RETX_PSN_LO], word[RETX_RETRY_HI:RETX_RETRY_LO]));
+        if (seen <= arm_cycle[first + step * i] + timeout_ticks * model.tick_cycles())
+          fail($sformatf("%s: conn %0d retransmitted before its timeout", what, first + step * i));
+      end
+    end
+    $display("%s: %0d of %0d connections retransmitted once, the others not at all", what, retransmitted, count);
+  endtask
+
+  task automatic wheel_setup();
+    start_up(1'b0);
+    // TICK below 32 acts as 32
+    write_config(ADDR_TICK, 32'd5);
+    write_config(ADDR_RTO, 32'h0004_0100);
+    // path 1 of port 0: timeout 6 ticks, path 2: 12 ticks; path 3 of port 1: 54 ticks with rounding down
+    ack_event(0, 1023, 24'h0, 1, 2);
+    ack_event(0, 1023, 24'h0, 2, 4);
+    ack_event(1, 1023, 24'h0, 3, 20);
+    ack_event(1, 1023, 24'h0, 3, 11);
+    drain(250);
+  endtask
+
+  task automatic test_wheel();
+    longint start;
+    longint hold_start;
+    logic [31:0] data;
+    int banks [8];
+    bit distinct;
+    wheel_setup();
+    if (model.timeout(0, 1) != 6 || model.timeout(0, 2) != 12 || model.timeout(1, 3) != 54)
+      fail("bench: path timeouts not as planned");
+
+    // arm then ACK: no retransmit
+    for (int c = 4; c < 8; c++) arm(c, 24'd100, 0, 1);
+    send_wait();
+    cycles(60);
+    for (int c = 4; c < 8; c++) ack_event(1, c, 24'd101);
+    drain(10 * 32);
+
+    // expiry then ACK
+    for (int c = 8; c < 12; c++) begin
+      ack_watch[c] = 1'b1;
+      arm(c, 24'd200, 0, 1);
+    end
+    for (int c = 8; c < 12; c++) wait_retx(c, 1);
+    drain(12 * 32);
+
+    // a send beyond base + 31 is refused; a re-base takes the deadline of the re-basing arm's path
+    for (int k = 0; k < 6; k++) arm(20, 24'd1000 + k, 0, 1);
+    arm(20, 24'd1032, 0, 1);
+    send_wait();
+    cycles(30);
+    ack_event(2, 20, 24'd1003);
+    mac_wait();
+    cycles(50);
+    arm(20, 24'd1033, 0, 2);
+    arm(20, 24'd999, 0, 1);
+    // two paths in one record: the second arm keeps the first one's deadline
+    arm(24, 24'd50, 0, 1);
+    arm(24, 24'd51, 0, 2);
+    ack_watch[24] = 1'b1;
+    // acknowledgements below, at and far beyond the base
+    for (int k = 0; k < 5; k++) arm(28, 24'h100 + k, 0, 1);
+    send_wait();
+    cycles(40);
+    ack_event(2, 28, 24'h100);
+    ack_event(2, 28, 24'h0FF);
+    ack_event(2, 28, 24'h102);
+    ack_watch[28] = 1'b1;
+    wait_retx(20, 1);
+    cycles(10);
+    ack_event(2, 20, 24'd1034);
+    mac_wait();
+    cycles(100);
+    // re-base after a full ACK
+    arm(20, 24'd1034, 0, 1);
+    ack_watch[20] = 1'b1;
+    wait_retx(28, 1);
+    wait_retx(20, 2);
+    drain(10 * 32);
+    check_counters();
+
+    // retry count saturates at 7
+    arm(32, 24'd7, 3, 0);
+    wait_retx(32, 9, 80);
+    ack_event(0, 32, 24'd8);
+    drain(8 * 32);
+
+    // an arm with reserved bits, one on another port's path table, and one with the 54-tick timeout
+    send_push(send_word(0, 172, 24'd5, 0, 1) | 64'h5_A5A5);
+    arm(176, 24'd9, 2, 1);
+    arm(180, 24'd77, 1, 3);
+    ack_watch[172] = 1'b1;
+    ack_watch[176] = 1'b1;
+    ack_watch[180] = 1'b1;
+    // illegal send kinds
+    send_push(send_word(2, 170, 24'd1));
+    send_push(send_word(3, 171, 24'd1));
+    // RTO_MIN above the path's value
+    send_wait();
+    write_config(ADDR_RTO, 32'h0004_0800);
+    arm(184, 24'd3, 0, 1);
+    ack_watch[184] = 1'b1;
+    send_wait();
+    write_config(ADDR_RTO, 32'h0004_0100);
+    wait_retx(184, 1);
+    wait_retx(180, 1, 80);
+    drain(8 * 32);
+    check_counters();
+
+    // connection open retires the record and loads the receive state
+    arm(160, 24'd0, 0, 1);
+    send_psn(0, 164, 0);
+    send_psn(0, 164, 1);
+    send_psn(0, 164, 3);
+    send_wait();
+    mac_wait();
+    cycles(64);
+    open_conn(160, 24'd5000);
+    open_conn(164, 24'd100);
+    send_wait();
+    cycles(60);
+    send_in_order(1, 160, 5, 1);
+    send_psn(1, 164, 3, 1'b1);
+    send_in_order(1, 164, 3, 1);
+    drain(10 * 32);
+
+    // ACK then packet events, and packet events across an expiry, on one connection
+    arm(120, 24'd10, 0, 2);
+    arm(128, 24'd0, 0, 1);
+    send_wait();
+    cycles(60);
+    model.ack_latency = 160;
+    blockers(3, 8);
+    for (int k = 0; k < 6; k++) begin
+      ack_event(3, 120, 24'd11);
+      send_in_order(3, 120, 1, 1);
+    end
+    for (int k = 0; k < 8; k++) begin
+      send_in_order(2, 124, 1, 1);
+      ack_event(2, 124, 24'd40 + k);
+    end
+    for (int k = 0; k < 70; k++) send_in_order(1, 128, 1, 1);
+    mac_wait(3);
+    mac_wait(2);
+    model.ack_latency = 64;
+    ack_watch[128] = 1'b1;
+    wait_retx(128, 1);
+    drain(10 * 32);
+
+    // arm then ACK, the ACK swept across the arm in time (either order is allowed)
+    for (int i = 0; i < 24; i++) begin
+      model.unmodelled[40 + i] = 1'b1;
+      ack_watch[40 + i] = 1'b1;
+    end
+    for (int i = 0; i < 24; i++) begin
+      if (i < 12) begin
+        ack_event(0, 40 + i, 24'd101);
+        cycles(24 - 2 * i);
+        arm(40 + i, 24'd100, 0, 1);
+      end else begin
+        arm(40 + i, 24'd100, 0, 1);
+        cycles(2 * i - 24);
+        ack_event(0, 40 + i, 24'd101);
+      end
+      send_wait();
+      mac_wait();
+      cycles(8);
+    end
+    drain(14 * 32);
+    check_sweep(40, 24, 1, 24'd100, 6, "ACK swept across an arm");
+    retire_unmodelled(40, 24, 1);
+
+    // expiry then ACK, the ACK swept across the expiry, with modelled records beside them
+    for (int i = 0; i < 24; i++) begin
+      model.unmodelled[64 + i] = 1'b1;
+      ack_watch[64 + i] = 1'b1;
+    end
+    // one arm per bank per tick, so that every record gets the slot of its own deadline
+    for (int i = 0; i < 24; i++) begin
+      arm(64 + i, 24'd300, 0, 1);
+      send_wait();
+      cycles(7);
+    end
+    for (int c = 88; c < 92; c++) begin
+      arm(c, 24'd400, 0, 1);
+      send_wait();
+      cycles(7);
+    end
+    fork
+      for (int i = 0; i < 24; i += 2) begin
+        wait_cycle(arm_cycle[64 + i] + 6 * 32 - 24 + 4 * i);
+        ack_event(i % 4, 64 + i, 24'd301);
+      end
+      for (int i = 1; i < 24; i += 2) begin
+        wait_cycle(arm_cycle[64 + i] + 6 * 32 - 24 + 4 * i);
+        ack_event(i % 4, 64 + i, 24'd301);
+      end
+    join
+    for (int c = 88; c < 92; c++) wait_retx(c, 1);
+    for (int c = 88; c < 92; c++) ack_watch[c] = 1'b1;
+    for (int c = 88; c < 92; c++) wait_retx(c, 2);
+    drain(14 * 32);
+    check_sweep(64, 24, 1, 24'd300, 6, "ACK swept across an expiry");
+    retire_unmodelled(64, 24, 1);
+    check_counters();
+
+    // an ACK lands while an expiry waits behind a request that is not taken; a long restart keeps any record
+    // from coming due twice while te_retx is held
+    write_config(ADDR_RTO, 32'h0014_0100);
+    retx_hold = 1'b1;
+    model.slack[2] = 40 * 32;
+    model.unmodelled[134] = 1'b1;
+    arm(130, 24'd60, 0, 1);
+    send_wait();
+    cycles(40);
+    arm(134, 24'd70, 0, 1);
+    send_wait();
+    while (snap_retx_valid !== 1'b1) cycles(1);
+    hold_start = cycle;
+    wait_cycle(arm_cycle[134] + model.arm_latency + 7 * 32 + model.expiry_latency + 64);
+    ack_event(0, 134, 24'd71);
+    mac_wait();
+    cycles(200);
+    $display("te_retx held for %0d ticks", (cycle - hold_start) / 32);
+    ack_watch[130] = 1'b1;
+    retx_hold = 1'b0;
+    wait_retx(130, 1);
+    drain(12 * 32);
+    if (retx_count[134] != 0) fail("the waiting expiry retransmitted a record cancelled while it waited");
+    axi_read(bank_counter_address(2, BC_LATENESS), data);
+    $display("LATENESS_MAX of bank 2 after the hold: %0d ticks", data);
+    if (data == 0 || data > (cycle - hold_start) / 32 + 2)
+      fail($sformatf("LATENESS_MAX of bank 2 reads %0d after an expiry waited for %0d ticks", data,
+                     (cycle - hold_start) / 32));
+    retire_unmodelled(134, 1, 1);
+    model.slack[2] = 0;
+
+    // requests of the four banks are served round robin
+    retx_hold = 1'b1;
+    for (int b = 0; b < 4; b++) model.slack[b] = 40 * 32;
+    for (int c = 140; c < 148; c++) begin
+      arm(c, 24'd500, 0, 1);
+      ack_watch[c] = 1'b1;
+    end
+    send_wait();
+    cycles(12 * 32);
+    start = retx_log_q.size();
+    retx_hold = 1'b0;
+    while (retx_log_q.size() < start + 8) cycles(1);
+    for (int i = 0; i < 8; i++) banks[i] = retx_log_q[start + i][RETX_CONN_HI:RETX_CONN_LO] % 4;
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 8; j++)
+        if (i != j && i / 4 == j / 4 && banks[i] == banks[j])
+          fail($sformatf("te_retx served bank %0d twice while other banks waited", banks[i]));
+    drain(12 * 32);
+    for (int b = 0; b < 4; b++) model.slack[b] = 0;
+    write_config(ADDR_RTO, 32'h0004_0100);
+
+    // one port alternating two banks while arms wait for a read slot in one of them
+    model.arm_latency = 200;
+    for (int p = 1; p < 4; p++) repeat (24) mac_push(p, data_word(blocker_conn(1), 24'hFF_FFFF));
+    for (int i = 0; i < 6; i++) arm(189 + 4 * i, 24'd900, 0, 2);
+    for (int k = 0; k < 15; k++) begin
+      send_in_order(0, 213, 1, 1);
+      send_in_order(0, 214, 1, 1);
+    end
+    send_wait();
+    mac_wait();
+    for (int i = 0; i < 6; i++) ack_event(0, 189 + 4 * i, 24'd901);
+    drain(14 * 32);
+    model.arm_latency = 40;
+    check_counters();
+  endtask
+
+  task automatic test_burst();
+    longint worst;
+    longint delay;
+    logic [31:0] data;
+    int total;
+    longint ack_cycle [CONNS];
+    longint start;
+    int target [8];
+    start_up(1'b0);
+    write_config(ADDR_TICK, 32'd32);
+    write_config(ADDR_RTO, 32'h0028_0406);
+
+    // 200 arms in one bank, timeout 40 ticks
+    model.slack[0] = 260 * 32;
+    for (int i = 0; i < 200; i++) begin
+      arm(4 * i, 24'd1000 + i, i % 4, 9);
+      ack_watch[4 * i] = 1'b1;
+      ack_watch_port = 0;
+    end
+    send_wait();
+    for (int i = 0; i < 200; i++) wait_retx(4 * i, 1, 300);
+    worst = 0;
+    foreach (retx_log_q[i]) begin
+      delay = retx_cycle_q[i] - arm_cycle[retx_log_q[i][RETX_CONN_HI:RETX_CONN_LO]] - 41 * 32;
+      if (delay > worst) worst = delay;
+    end
+    drain(4 * 32);
+    axi_read(bank_counter_address(0, BC_LATENESS), data);
+    $display("burst of 200 arms: greatest delay past deadline + 1 tick %0d ticks, LATENESS_MAX %0d ticks",
+             worst / 32, data);
+    if (data > worst / 32 + 2) fail($sformatf("LATENESS_MAX of bank 0 reads %0d, beyond the measured delay", data));
+    model.slack[0] = 0;
+    check_counters();
+
+    // every slot of one bank full: expiries go on, arms wait and then complete
+    write_config(ADDR_RTO, 32'h0001_0406);
+    model.slack[1] = 300 * 32;
+    for (int i = 0; i < 256; i++) arm(4 * i + 1, 24'd0, 0, 9);
+    start = cycle;
+    while (send_q.size() != 0 || send_pending) begin
+      cycles(1);
+      if (cycle - start > 400 * 32) fail("arms into a full wheel never completed");
+    end
+    $display("256 arms into bank 1 taken in %0d cycles", cycle - start);
+    total = retx_log_q.size();
+    ticks(300);
+    $display("full wheel: %0d retransmits in 300 ticks", retx_log_q.size() - total);
+    if (retx_log_q.size() - total < 256) fail("expiries stalled with every slot full");
+    for (int i = 0; i < 256; i++) model.unmodelled[4 * i + 1] = 1'b1;
+    unmodelled_retx_q.delete();
+    unmodelled_cycle_q.delete();
+    for (int i = 0; i < 256; i++) begin
+      ack_event(i % 4, 4 * i + 1, 24'd1);
+      ack_cycle[4 * i + 1] = 0;
+    end
+    mac_wait();
+    ack_cycle[0] = cycle;
+    ticks(270);
+    foreach (unmodelled_retx_q[i])
+      if (unmodelled_cycle_q[i] > ack_cycle[0] + 3 * 32)
+        fail($sformatf("conn %0d retransmitted after its ACK", unmodelled_retx_q[i][RETX_CONN_HI:RETX_CONN_LO]));
+    retire_unmodelled(1, 256, 4);
+    model.slack[1] = 0;
+    write_config(ADDR_RTO, 32'h0004_0406);
+    for (int i = 0; i < 8; i++) begin
+      arm(4 * i + 1, 24'd50, 0, 9);
+      ack_watch[4 * i + 1] = 1'b1;
+    end
+    for (int i = 0; i < 8; i++) target[i] = retx_count[4 * i + 1] + 1;
+    for (int i = 0; i < 8; i++) wait_retx(4 * i + 1, target[i], 20);
+    drain(4 * 32);
+    check_counters();
+  endtask
+
+  // TEST_BODIES
+
+endmodule
