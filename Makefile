@@ -1,13 +1,12 @@
 .DEFAULT_GOAL := help
 
-.PHONY: help ci model model-tests bench signoff lint
+.PHONY: help ci model model-tests
 
 help:
 	@echo "make ci           the checks that CI runs"
 	@echo "make model        the Murphi models (outside CI)"
 	@echo "make model-tests  the reference model's tests"
 	@echo "make rel_port-place, rel_top-floorplan, ...   flow stages of a level"
-	@echo "make signoff      every level to GDS, then sign-off"
 
 include flow/flow.mk
 

@@ -69,7 +69,7 @@
       "tb/rel_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_port0",
+    "instance": "dut.g_port[0].u_port",
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",

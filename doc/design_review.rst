@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a case
 that failed on the plan as first written, with the fix that the specification
-now carries and the test or run that covers it. Rows S1 to S6 come from a
+now carries and the test or run that covers it. The bench runs ``basic``,
+``bypass``, ``wheel`` and ``burst`` still fail and are listed as open items,
+so a row that names them is covered by a check that does not yet pass.
+The Murphi models (``model/murphi``) are drafts that ``make model`` does not
+run yet, so the rows that name them are not yet covered either. Rows S1 to S6 come from a
 second reading of the plan.
 
 .. list-table::
@@ -25,7 +29,7 @@ second reading of the plan.
      - M1 takes the whole state (window and context word) of the work in the
        write slot, and ACK events never write the context. Wheel work is
        interlocked by entry.
-     - pipeline model; bench run ``wheel``
+     - pipeline model; bench runs ``bypass`` and ``wheel``
    * - R2
      - No stage checked the PSN against the window, so a late copy of PSN 990
        with expected PSN 1,000 set the bit of PSN 1,118.
@@ -33,7 +37,7 @@ second reading of the plan.
      - M1 computes ``dist(p, E)`` for both candidates; only a distance below
        128 sets a bit; a PSN behind the window is a duplicate and is
        acknowledged; one beyond it is dropped and counted.
-     - bench run ``window``; model test ``test_window_edges``
+     - bench run ``window``
    * - R3
      - The SRAM band could not hold a bank's four RAMs (193 um per bank
        against a 132 um pitch).
@@ -47,21 +51,21 @@ second reading of the plan.
      - serious
      - The search runs only from ``now + T`` to ``now - 1``; a full range
        holds the arm in the arm queue.
-     - bench run ``wheel`` (200 arms in one bank, no early expiry)
+     - bench run ``burst``
    * - R5
      - Each cancel took a two-cycle frame, so a bank gave at most 0.5 cancels
        per cycle against the required 1.
      - serious
      - ACK events are single-access work on the context and take any free
        cycle.
-     - bench run ``workload``, ``FIGURE bank_cancel_rate``
+     - not yet covered: the workload run that prints ``FIGURE bank_cancel_rate`` is still to be written
    * - R6
      - With ``rx_fclk0`` stopped, a core reset cleared only the core half of
        the event FIFO, which then replayed stale entries.
      - serious
      - Each FIFO half stays closed until the other half has been cleared in
        its own clock.
-     - bench run ``resets``
+     - not yet covered: the reset runs are still to be written
    * - R7
      - An expiry read its record, waited for a frame, and then retransmitted
        packets that an ACK had cleared meanwhile.
@@ -82,7 +86,7 @@ second reading of the plan.
      - moderate
      - The banks clear all four RAMs after reset (256 cycles) with every port
        closed.
-     - bench run ``resets``; gate simulation from random and all-ones starts
+     - not yet covered: the reset runs and gate simulation are still to be written
    * - R10
      - A bank that let an arm take a read slot after its input register
        delayed one request into another's cycle, so two returns met at one
@@ -97,14 +101,14 @@ second reading of the plan.
      - moderate
      - A port pops a packet event only in a cycle that lands its request on a
        read slot, so the write comes in cycle 8.
-     - latency assertion in the partition; bench run ``workload``
+     - not yet covered: the latency assertion and the workload run are still to be written
    * - R12
      - Every event reported every open gap, so a reordered packet drew many
        NACKs.
      - moderate
      - A missing PSN is reported once, by the event exactly ``REORDER`` above
        it.
-     - bench run ``records``; model test ``test_nack_once``
+     - bench run ``nack``
    * - R13
      - The crossbars need about 800 wires across the middle of the strip.
      - moderate
@@ -138,7 +142,7 @@ second reading of the plan.
      - serious
      - An expiry is served after ``now`` has passed its slot, and its own
        slot counts as free in its search.
-     - bench run ``wheel``; pipeline model with a full wheel
+     - bench run ``burst``; pipeline model with a full wheel
    * - S3
      - An arm granted one cycle after an expiry of the same connection set
        its bit in the slot that the expiry was leaving.
@@ -152,7 +156,7 @@ second reading of the plan.
      - serious
      - A connection open (send kind 1) sets the expected PSN, clears the
        window and ends any live record.
-     - bench run ``wheel``; model test ``test_open``
+     - bench run ``wheel``
    * - S5
      - The floorplan turns every SRAM by 90 degrees, which a FinFET process
        does not allow for a real memory.
@@ -168,4 +172,4 @@ second reading of the plan.
      - moderate
      - An expiry retransmits only a live base PSN; otherwise it re-bases the
        record to its lowest live PSN and restarts it with no retry counted.
-     - bench run ``wheel``; model test ``test_expiry_rebase``
+     - bench run ``wheel``

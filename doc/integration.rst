@@ -9,7 +9,7 @@ provide and what it receives.
 Placement
 ---------
 
-The block is a strip of about 606 x 101 um with a 6:1 aspect ratio, placed
+The block is a strip of about 638 x 106 um with a 6:1 aspect ratio, placed
 between the MAC/PCS row to the south and the transport engine to the north.
 Each MAC's pins lie on the south edge within the span of its partition, port 0
 at the west end. The transport interface, ``core_clk`` and ``core_rst_n``
@@ -86,7 +86,9 @@ MAC-side registers), and chains 16 to 19 belong to the top.
 Views
 -----
 
-``make`` builds the hand-off views of each level under ``build/LEVEL/``: the
-netlist, the GDS, the LEF abstract, Liberty at the slow and fast corners, the
-SPEF and the constraints of both modes. The SRAM timing views are typical
-only, so every timing figure that involves an SRAM is an estimate.
+The hand-off views of each level (netlist, GDS, LEF abstract, Liberty at the
+slow and fast corners, SPEF and the constraints of both modes) are to be
+written under ``build/LEVEL/`` from the routed database. The flow now reaches
+placement, and the partition's LEF and Liberty written there are
+placeholders. The SRAM timing views are typical only, so every timing figure
+that involves an SRAM is an estimate.
