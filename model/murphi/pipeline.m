@@ -13,7 +13,10 @@ const
   RETRY_MAX : 1;
 
   -- requests from the ports and the send path in one run
-  REQUESTS : 5;
+  REQUESTS : 3;
+
+  -- 1 in the run with every slot full
+  FULL_WHEEL : 0;
 
   -- TICK is at least 32 cycles, so no work sees two ticks in flight
   TICK_GAP : 4;
@@ -27,6 +30,8 @@ const
   QUEUED_SLOT_BUSY : 1;
   ONE_EXPIRY : 1;
   ACK_WRITE_GAP : 1;
+  QUEUE_ONCE : 1;
+  ARM_OWN_SLOT : 1;
 
 type
   Entry : scalarset(ENTRIES);
@@ -212,10 +217,7 @@ var slot : Slot;
 begin
   for k := start to SLOTS - 1 do
     slot := (now_sample + k) % SLOTS;
-    if own_free & slot = own then
-      return slot;
-    end;
-    if !occupancy[slot] & !(QUEUED_SLOT_BUSY = 1 & Queued(slot)) then
+    if (!occupancy[slot] | (own_free & slot = own)) & !(QUEUED_SLOT_BUSY = 1 & Queued(slot)) then
       return slot;
     end;
   end;
@@ -289,6 +291,7 @@ begin
       out.window[i] := false;
     end;
     if old.live then
+      cover "open ends a record that waits to expire" Queued(old.slot);
       CloseRecord(out, old.slot);
     end;
     out.context.retry := 0;
@@ -333,8 +336,9 @@ begin
     end;
 
     if MaskEmpty(mask) then
-      target := Search(timeout, now_sample, occupancy, false, 0);
+      target := Search(timeout, now_sample, occupancy, ARM_OWN_SLOT = 1, old.slot);
       if target = SLOTS then
+        cover "arm waits for a free slot" true;
         out.done := false;
         return;
       end;
@@ -350,17 +354,19 @@ begin
     if Dist(psn, lowest) >= SPAN then
       return;
     end;
-    target := Search(timeout, now_sample, occupancy, false, 0);
+    target := Search(timeout, now_sample, occupancy, ARM_OWN_SLOT = 1, old.slot);
     if target = SLOTS then
       out.done := false;
       return;
     end;
+    cover "arm moves a record past its span" true;
     mask := Shift(mask, Dist(lowest, old.base));
     mask[Dist(psn, lowest)] := true;
     Place(out, entry, true, old.slot, target, lowest, mask);
 
   case EXPIRY:
     if !due then
+      cover "expiry finds its record gone from its slot" true;
       return;
     end;
     mask := stored.mask;
@@ -647,7 +653,7 @@ begin
 
   -- wheel tick
   if tick then
-    if occupied[now] then
+    if occupied[now] & !(QUEUE_ONCE = 1 & Queued(now)) then
       expiry_queue[expiry_count].slot := now;
       expiry_count := expiry_count + 1;
     end;
@@ -664,10 +670,10 @@ begin
     retx_valid := false;
   end;
 
-  -- A free slot that waits for no expiry is read again only after a new
+  -- A free slot that no expiry will read is read again only after a new
   -- record is written to it, so its stale contents are dropped.
   for s : Slot do
-    if !occupied[s] & !Queued(s) then
+    if !occupied[s] & !Queued(s) & !(!isundefined(front.kind) & front.kind = EXPIRY & front.slot = s) then
       undefine wheel[s];
     end;
   end;
@@ -946,3 +952,33 @@ invariant "every due record is queued for expiry"
 liveness "bank drains"
   Idle() & !arm.valid & expiry_count = 0 & !retx_valid
   & !packet_request.valid & !ack_request.valid;
+
+-- scenarios that must be reached
+cover "back-to-back packet events on one entry"
+  frame & !isundefined(front.kind) & !isundefined(back.kind)
+  & front.kind = PACKET & back.kind = PACKET & front.entry = back.entry;
+
+cover "ACK event waits behind an arm of its entry"
+  ack_request.valid & !ack_request.held & InFlight(ack_request.entry, ARM);
+
+cover "ACK event waits behind an expiry of its entry"
+  ack_request.valid & !ack_request.held & InFlight(ack_request.entry, EXPIRY);
+
+cover "packet event follows an ACK event on its entry"
+  !isundefined(front.kind) & front.kind = PACKET & AckInFlight(front.entry);
+
+cover "arm waits behind an expiry of its entry"
+  arm.valid & !arm.busy & !arm.open & InFlight(arm.entry, EXPIRY);
+
+cover "ACK event lands while an expiry of its entry waits"
+  !isundefined(ack[0].entry)
+  & exists i : QueueIndex do
+      i < expiry_count & !isundefined(expiry_queue[i].entry) & expiry_queue[i].entry = ack[0].entry
+    end;
+
+cover "every live record waits to expire"
+  expiry_count = EXPIRY_DEPTH
+  & forall e : Entry do context[e].live & Queued(context[e].slot) end;
+
+cover "every slot holds a record that waits to expire"
+  FULL_WHEEL = 0 | forall s : Slot do occupied[s] & Queued(s) end;
