@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a case
 that failed on the plan as first written, with the fix that the specification
 now carries and the test or run that covers it. The bench runs ``basic``,
-``bypass``, ``wheel`` and ``burst`` still fail and are listed as open items,
+``bypass`` and ``wheel`` still fail and are listed as open items,
 so a row that names them is covered by a check that does not yet pass.
 The Murphi models (``model/murphi``) are drafts that ``make model`` does not
 run yet, so the rows that name them are not yet covered either. Rows S1 to S6 come from a
