@@ -7,8 +7,10 @@ that failed on the plan as first written, with the fix that the specification
 now carries and the test or run that covers it. The bench runs ``basic``,
 ``bypass`` and ``wheel`` still fail and are listed as open items,
 so a row that names them is covered by a check that does not yet pass.
-The Murphi models (``model/murphi``) are drafts that ``make model`` does not
-run yet, so the rows that name them are not yet covered either. Rows S1 to S6 come from a
+The Murphi models (``model/murphi``) pass under ``make model`` with nine
+rules that the specification does not yet carry (``model/README.rst``); until
+those rules are in the specification and the RTL, the rows that name the
+models are covered for the model only. Rows S1 to S6 come from a
 second reading of the plan.
 
 .. list-table::

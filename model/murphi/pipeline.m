@@ -398,11 +398,6 @@ begin
 end;
 
 -- interlock
-function WheelWork(kind : WorkKind) : boolean;
-begin
-  return kind != PACKET;
-end;
-
 function InFlight(entry : Entry; kind : WorkKind) : boolean;
 begin
   return (!isundefined(front.kind) & front.kind = kind & front.entry = entry)
@@ -707,8 +702,9 @@ begin
   now := 0;
   tick_wait := 0;
 
+  -- PSNs start one below the wrap, so every run crosses it
   for e : Entry do
-    context[e].expected := 0;
+    context[e].expected := PSN_SPACE - 1;
     context[e].live := false;
     undefine context[e].base;
     undefine context[e].slot;
@@ -776,7 +772,7 @@ ruleset e : Entry; offset : 1..SPAN do
     if golden_context[e].live then
       ack_request.psn := Add(golden_context[e].base, offset);
     else
-      ack_request.psn := offset;
+      ack_request.psn := Add(PSN_SPACE - 1, offset);
     end;
   end;
 end;
@@ -796,7 +792,7 @@ ruleset e : Entry; offset : 0..1; timeout : Timeout do
     if golden_context[e].live then
       arm.psn := Add(golden_context[e].base, 1 + offset * (SPAN - 1));
     else
-      arm.psn := offset;
+      arm.psn := Add(PSN_SPACE - 1, offset);
     end;
   end;
 end;
