@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := help
 
-.PHONY: help ci signoff model model-tests scan-sim scan-sim-cases four-state four-state-cases
+.PHONY: help ci signoff model model-tests scan-sim scan-sim-cases four-state four-state-cases flat-timing flat-timing-cases
 
 help:
 	@echo "make ci           the checks that CI runs"
@@ -11,6 +11,8 @@ help:
 	@echo "make scan-sim-cases LEVEL=...  the same on bad inputs, each of which must fail"
 	@echo "make four-state                four-state simulation of the top's RTL out of reset"
 	@echo "make four-state-cases          the same on bad inputs, each of which must fail"
+	@echo "make flat-timing               both levels' final netlists and parasitics timed as one, both modes and corners"
+	@echo "make flat-timing-cases         the same on bad inputs, each of which must fail"
 	@echo "make rel_port-place, rel_top-floorplan, ...   flow stages of a level"
 
 include flow/flow.mk
@@ -48,3 +50,29 @@ four-state:
 
 four-state-cases:
 	BUILD_DIR=build/rel_top PLATFORM_DIR=$(PLATFORM_DIR) scripts/four_state_cases.sh
+
+# timing of the whole hierarchy, one mode and corner a session
+FLAT_ROOT ?= build
+FLAT_SDC_func ?= constraints/rel_top_func.sdc
+FLAT_SDC_shift ?= constraints/rel_top_shift.sdc
+FLAT_INPUTS = CORNER=$(2) MODE=$(1) SDC=$(FLAT_SDC_$(1)) TOP_NETLIST=$(FLAT_ROOT)/rel_top/6_final.v \
+  TOP_SPEF=$(FLAT_ROOT)/rel_top/6_final_$(2).spef BLOCK=rel_port BLOCK_NETLIST=$(FLAT_ROOT)/rel_port/6_final.v \
+  BLOCK_SPEF=$(FLAT_ROOT)/rel_port/6_final_$(2).spef PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST='LVT SLVT' \
+  MACRO_LIBS='$(foreach ram,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)'
+
+flat-timing:
+	@mkdir -p $(FLAT_ROOT)/rel_top/flat
+	@status=0; for run in func:ss func:ff shift:ss shift:ff; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  $(MAKE) -s flat-run FLAT_MODE=$$mode FLAT_CORNER=$$corner || status=1; \
+	done; exit $$status
+
+flat-run:
+	@mkdir -p $(FLAT_ROOT)/rel_top/flat
+	@env $(call FLAT_INPUTS,$(FLAT_MODE),$(FLAT_CORNER)) REPORT=$(FLAT_ROOT)/rel_top/flat/$(FLAT_MODE)_$(FLAT_CORNER).txt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_ROOT)/rel_top/flat/$(FLAT_MODE)_$(FLAT_CORNER).log 2>&1 \
+	  && tail -1 $(FLAT_ROOT)/rel_top/flat/$(FLAT_MODE)_$(FLAT_CORNER).log \
+	  || { tail -5 $(FLAT_ROOT)/rel_top/flat/$(FLAT_MODE)_$(FLAT_CORNER).log; exit 1; }
+
+flat-timing-cases:
+	FLAT_ROOT=$(FLAT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing_cases.sh

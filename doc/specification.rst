@@ -514,7 +514,7 @@ across the strip, so the arbiter's logic must be shallow.
 Floorplan
 ---------
 
-The top is a strip of 657.72 x 106.38 um (6.2:1) between the MAC/PCS row to
+The top is a strip of 657.72 x 115.02 um (5.7:1) between the MAC/PCS row to
 the south and the transport engine to the north. The four partitions stand in
 a row on the south edge in port order, and each bank sits above the partition
 of the same number. Every SRAM is upright: a compiled memory in a FinFET
@@ -543,12 +543,12 @@ and MY on the east edge.
      - 55.08
      - ``g_port[N].u_port`` at R0, with the bitmap RAM columns between them
    * - bank band
-     - 59.40 to 105.30
-     - 45.90
+     - 59.40 to 113.94
+     - 54.54
      - per bank: context RAM, wheel RAM pair, bank logic and the port's
-       return selection
+       return selection, with a routing channel below the RAMs
    * - core margin
-     - 105.30 to 106.38
+     - 113.94 to 115.02
      - 1.08
      - none
 
@@ -576,10 +576,10 @@ and MY on the east edge.
      - none (not after port 3)
 
 A port's columns repeat at a pitch of 158.976 um. In the bank band of bank N,
-the context RAM stands at the west end at MY (pins east) with its top at
-104.64 um, and the two wheel RAMs stand back to back at the middle of the
-band (even at R0, pins west; odd at MY, pins east) with their tops at
-104.88 um. Every SRAM's pins thus face the bank logic.
+the context RAM stands 10.8 um east of the partition's west edge at MY (pins
+east) with its top at 113.28 um, and the two wheel RAMs stand back to back at
+the middle of the band (even at R0, pins west; odd at MY, pins east) with
+their tops at 113.52 um. Every SRAM's pins thus face the bank logic.
 
 Sizes
 ~~~~~
@@ -590,11 +590,16 @@ M4 track. Partition origins lie on a 0.432 um grid in x, common to the sites
 (0.054 um) and to the M5 tracks of the partition pins (0.048 um).
 
 The height follows from the context RAM, the tallest macro that must stand
-above a partition: 1.08 (margin) + 3.24 (port band) + 55.08 (partition) +
-3.24 (rows below the context RAM) + 42.0 (context RAM) + 0.66 + 1.08
-(margin) = 106.38 um. The 3.24 um below the context RAM keep 8 rows after
-its 0.54 um keep-out, for the return registers beside the partition's north
-pins.
+above a partition, and the routing channel below it: 1.08 (margin) + 3.24
+(port band) + 55.08 (partition) + 11.88 (channel) + 42.0 (context RAM) + 0.66
++ 1.08 (margin) = 115.02 um. The SRAMs obstruct M1 to M4 and the partitions
+M1 to M5, so where a RAM stands over a partition only M6 and the channel
+cross it from west to east. The crossbars put about 1,300 nets across the
+middle of the strip, which a 3.24 um channel and M6 alone could not carry
+(runs T22 to T24 in the run records). The channel is also where the return
+registers stand beside the partitions' north pins. Wires that pass a bitmap
+column above 86.16 um and then a context RAM below 71.28 um change height in
+the 10.8 um between the two.
 
 The length follows from the partition row and the bitmap columns: 1.08 +
 20.52 + 4 x 158.976 - 1.088 + 0.224 + 1.08 = 657.72 um. The pitch is the
@@ -612,9 +617,10 @@ Utilization is the top's cells (taps included) and SRAMs over the top's core
 less the partitions and the plain channels between partitions. No gap between
 partitions is a plain channel, because every one holds a bitmap column: the
 pieces beside the RAM (6.816 um and 1.088 um) are the pin channel and the back
-gap, both within the 12 um limit. At the floorplan the top has 7,462 um2 of
-cells and 10,674 um2 of SRAMs over 68,322 - 29,600 = 38,722 um2, which is
-46.8%. Placement and repair take it to 47.8%.
+gap, both within the 12 um limit. At the floorplan the top has 7,445 um2 of
+cells and 10,674 um2 of SRAMs over 73,987 - 29,600 = 44,386 um2, which is
+40.8%, below the 52% that the requirements set, because the routing channel
+takes 11.88 um of the strip's height (run T24).
 
 Keep-outs and pins
 ~~~~~~~~~~~~~~~~~~

@@ -32,15 +32,16 @@ export SYNTH_BLACKBOXES ABC_SCRIPT MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SS BLOCK_LIB
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SCAN_CHAINS SCAN_LAYOUT ABSTRACT_SOURCE
 export TMPDIR := /tmp
 
-SETTINGS := $(foreach name,DESIGN RTL_LIST SDC_FUNC SDC_SHIFT CLOCK_PERIOD_PS VT_LIST SYNTH_BLACKBOXES ABC_SCRIPT MACRO_LEFS MACRO_LIBS \
-  BLOCK_LIBS_SS BLOCK_LIBS_FF CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY \
-  SCAN_CHAINS BLOCK_LEVELS,$(name)=$($(name)))
+# the blocks' views count by content, wherever BLOCK_ROOT puts them
+SETTINGS := $(subst $(BLOCK_ROOT)/,,$(foreach name,DESIGN RTL_LIST SDC_FUNC SDC_SHIFT CLOCK_PERIOD_PS VT_LIST SYNTH_BLACKBOXES ABC_SCRIPT \
+  MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SS BLOCK_LIBS_FF CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA SIGNAL_LAYERS \
+  CLOCK_LAYERS PLACE_DENSITY SCAN_CHAINS BLOCK_LEVELS,$(name)=$($(name))))
 
 # A stage runs again only when the content of its inputs changes: the stamp holds their hashes, the settings and the
 # tool's version, and is rewritten only when that differs, because a fresh checkout gives every file a new date.
 define stamp
 	@mkdir -p $(BUILD_DIR)
-	@{ echo '$(SETTINGS)'; $(2); sha256sum $(1); } > $@.new
+	@{ echo '$(SETTINGS)'; $(2); sha256sum $(1) | sed -e 's|  $(BUILD_DIR)/|  |' -e 's|  $(BLOCK_ROOT)/|  |' -e 's|  build/|  |'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -121,7 +122,7 @@ $(BUILD_DIR)/4_2_shift.odb: $(BUILD_DIR)/shift.stamp
 # global route with repair on its parasitics
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_2_shift.odb FORCE
 	$(call stamp,$(BUILD_DIR)/4_2_shift.odb $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl \
-	  $(SCRIPTS)/report.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl) $(SDC_FUNC),openroad -version)
+	  $(SCRIPTS)/report.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/route_setup.tcl) $(SDC_FUNC),openroad -version)
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.stamp
 	$(call run,5_1_grt,$(OPENROAD) $(SCRIPTS)/global_route.tcl)
@@ -184,5 +185,10 @@ $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/abstract.stamp
 
 $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/abstract.stamp
 	$(call run,abstract_$*,ABSTRACT_VIEW=$* $(OPENROAD) $(SCRIPTS)/abstract.tcl)
+
+# global-route trial of the placed database without clock nets, for its congestion report (flow/LEVEL/route_trial.tcl)
+.PHONY: route-trial
+route-trial:
+	$(call run,3_place_route_trial,$(OPENROAD) $(LEVEL_DIR)/route_trial.tcl)
 
 FORCE:

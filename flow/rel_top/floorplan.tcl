@@ -94,11 +94,15 @@ for {set bank 0} {$bank < 4} {incr bank} {
   place_macro_at [dict get $macros bitmap $bank] $x $bitmap_bottom R0
 }
 
-# bank band: context RAM at the west end facing east, wheel RAMs back to back in the middle
+# Bank band: context RAM near the west end facing east, wheel RAMs back to back in the middle. The channel
+# runs below the context and wheel RAMs and the bitmap columns end below the band's top, so wires that pass
+# one column and the next context RAM change height in between: the context RAM stands clear of the column
+# to the west to leave room for those vertical tracks.
 set wheel_gap 1.08
+set jog_gap 10.8
 for {set bank 0} {$bank < 4} {incr bank} {
   lassign [dict get $spans $bank] west east
-  place_macro_at [dict get $macros context $bank] $west $context_bottom MY
+  place_macro_at [dict get $macros context $bank] [snap [expr {$west + $jog_gap}] $x_grid] $context_bottom MY
   set middle [expr {($west + $east + $pin_channel) / 2}]
   set x [snap [expr {$middle - $wheel_gap / 2 - $wheel_width}] 0.048]
   place_macro_at [dict get $macros wheel_even $bank] $x $wheel_bottom R0

@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 
 # layers and the platform's capacity margin
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
+source $level_dir/route_setup.tcl
 
 # Clock nets have no tree before clock tree synthesis, and one of thousands of sinks stops or swamps the router
 # (GRT-0229), so this session leaves them out by disconnecting their sinks. Nothing of it is written back.

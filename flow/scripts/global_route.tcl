@@ -13,9 +13,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_layer 0.25
+if {[file exists $level_dir/route_setup.tcl]} {
+  source $level_dir/route_setup.tcl
+}
 
-# first route, with its congestion report
-global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+# first route, with its congestion report; a level's route setup may let it finish with overflow
+set congestion_args {}
+if {[info exists allow_congestion] && $allow_congestion} {
+  lappend congestion_args -allow_congestion
+}
+global_route -congestion_report_file $build/5_1_congestion.rpt -verbose {*}$congestion_args
 write_db $build/5_1_first.odb
 
 # repair on the routed parasitics; each round routes the changed nets again
@@ -23,7 +30,7 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt {*}$congestion_args
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
@@ -31,7 +38,7 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt {*}$congestion_args
 check_placement -verbose
 
 # reports on the routed parasitics

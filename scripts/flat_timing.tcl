@@ -1,0 +1,160 @@
+# usage: CORNER=ss|ff MODE=func|shift SDC=... TOP_NETLIST=... TOP_SPEF=... BLOCK=rel_port BLOCK_NETLIST=...
+#        BLOCK_SPEF=... PLATFORM_DIR=... VT_LIST=... MACRO_LIBS=... REPORT=... sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# Timing of the whole hierarchy from both levels' final netlists and parasitics, one corner and one mode a session.
+
+proc env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "flat timing: $name is not set" }
+  return $::env($name)
+}
+
+set corner [env CORNER]
+set mode [env MODE]
+set process [string toupper $corner]
+set platform [env PLATFORM_DIR]
+foreach file [list [env SDC] [env TOP_NETLIST] [env TOP_SPEF] [env BLOCK_NETLIST] [env BLOCK_SPEF]] {
+  if {![file readable $file]} { error "flat timing: $file is missing" }
+}
+
+# cells and SRAMs of this corner only
+foreach flavor [env VT_LIST] {
+  foreach library [list asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/$library
+  }
+}
+foreach library [env MACRO_LIBS] {
+  read_liberty $library
+}
+
+# both netlists, and the block's parasitics once for each of its instances
+read_verilog [env BLOCK_NETLIST]
+read_verilog [env TOP_NETLIST]
+link_design rel_top
+read_spef [env TOP_SPEF]
+set block_instances [get_cells -filter "ref_name == [env BLOCK]" *]
+if {[llength $block_instances] != 4} { error "flat timing: [llength $block_instances] instances of [env BLOCK], not 4" }
+foreach instance $block_instances {
+  read_spef -path [get_full_name $instance] [env BLOCK_SPEF]
+}
+
+set ::clock_tree_built 1
+read_sdc [env SDC]
+set_propagated_clock [all_clocks]
+report_parasitic_annotation > $::env(REPORT).annotation
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+proc worst {side} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} { return {} }
+  return [ps [[lindex $ends 0] slack]]
+}
+
+proc negative_total {side} {
+  set total 0.0
+  set count 0
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [ps [$end slack]]}]
+    incr count
+  }
+  return [list $total $count]
+}
+
+set report [open $::env(REPORT) w]
+puts $report "corner $corner mode $mode"
+set misses {}
+
+# setup and hold over every path of the hierarchy
+foreach side {max min} check {setup hold} {
+  set slack [worst $side]
+  if {$slack eq {}} { error "flat timing: no $check path" }
+  lassign [negative_total $side] total count
+  puts $report [format "%s_wns_ps %.1f" $check $slack]
+  puts $report [format "%s_tns_ps %.1f (%d endpoints)" $check $total $count]
+  if {$slack < 0} { lappend misses $check }
+}
+
+# unannotated nets would time as ideal wires
+set annotation [exec cat $::env(REPORT).annotation]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "flat timing: no count of unannotated drivers in the annotation report"
+}
+puts $report "unannotated_drivers $unannotated"
+if {$unannotated > 0} { lappend misses parasitics }
+
+# core_clk at every register and SRAM clock pin, through the hierarchy
+if {$mode eq "func"} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set path [sta::vertex_worst_arrival_path $pin max]
+    if {$path eq "NULL"} continue
+    lappend late [list [ps [$path arrival]] [get_full_name $pin]]
+    set path [sta::vertex_worst_arrival_path $pin min]
+    lappend early [ps [$path arrival]]
+  }
+  if {[llength $late] < 30000} { error "flat timing: only [llength $late] core_clk register pins" }
+  set late [lsort -real -index 0 $late]
+  lassign [lindex $late 0] first first_pin
+  lassign [lindex $late end] last last_pin
+  set skew [expr {$last - $first}]
+  puts $report [format "core_clk_sinks %d" [llength $late]]
+  puts $report [format "core_clk_insertion_ps %.1f at %s (limit 595)" $last $last_pin]
+  puts $report [format "core_clk_earliest_ps %.1f at %s (early view %.1f)" $first $first_pin [tcl::mathfunc::min {*}$early]]
+  puts $report [format "core_clk_skew_ps %.1f (limit 100)" $skew]
+  if {$last > 595.0} { lappend misses core_clk_insertion }
+  if {$skew > 100.0} { lappend misses core_clk_skew }
+}
+
+# MAC ports at the top's pins: capture clock insertion and lane skew against rx_fclk, records against tx_fclk
+proc path_times {to side} {
+  set ends [find_timing_paths -to $to -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { error "flat timing: no $side path to [get_full_name $to]" }
+  set end [lindex $ends 0]
+  return [list [ps [$end data_arrival_time]] [ps [$end target_clk_delay]] [ps [$end slack]]]
+}
+
+if {$mode eq "func"} {
+  for {set port 0} {$port < 4} {incr port} {
+    set clock_late {}
+    set setup_offsets {}
+    set hold_offsets {}
+    foreach bit [get_ports rx_event${port}*] {
+      set ends [get_pins -quiet [all_fanout -from $bit -endpoints_only -flat] -filter "direction == input"]
+      if {[llength $ends] != 1} { error "flat timing: [get_full_name $bit] reaches [llength $ends] registers" }
+      lassign [path_times $ends max] data_late clock_early
+      lassign [path_times $ends min] data_early clock_late_bit
+      lappend clock_late $clock_late_bit
+      lappend setup_offsets [expr {$data_late - 640.0 - $clock_early}]
+      lappend hold_offsets [expr {$data_early - 90.0 - $clock_late_bit}]
+    }
+    if {[llength $clock_late] != 72} { error "flat timing: port $port has [llength $clock_late] capture lanes" }
+    set insertion [tcl::mathfunc::max {*}$clock_late]
+    set lane_skew [expr {max([tcl::mathfunc::max {*}$setup_offsets] - [tcl::mathfunc::min {*}$setup_offsets], \
+      [tcl::mathfunc::max {*}$hold_offsets] - [tcl::mathfunc::min {*}$hold_offsets])}]
+    set tx_setup {}
+    set tx_hold {}
+    foreach bit [get_ports tx_record${port}*] {
+      if {![llength [find_timing_paths -to $bit -path_delay max]]} continue
+      lappend tx_setup [lindex [path_times $bit max] 2]
+      lappend tx_hold [lindex [path_times $bit min] 2]
+    }
+    set tx_slack [expr {min([tcl::mathfunc::min {*}$tx_setup], [tcl::mathfunc::min {*}$tx_hold])}]
+    puts $report [format "port%d rx_fclk_insertion_ps %.1f (limit 150) lane_skew_ps %.1f (limit 40) tx_window_slack_ps %.1f over %d bits" \
+      $port $insertion $lane_skew $tx_slack [llength $tx_setup]]
+    if {$insertion > 150.0} { lappend misses rx_fclk${port}_insertion }
+    if {$lane_skew > 40.0} { lappend misses lane_skew$port }
+    if {$tx_slack < 0} { lappend misses tx_window$port }
+  }
+}
+
+close $report
+puts [exec cat $::env(REPORT)]
+if {[llength $misses]} {
+  puts "MISS $corner $mode: $misses"
+  exit 1
+}
+puts "MET $corner $mode"
