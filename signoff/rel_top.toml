@@ -32,6 +32,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "rel_port"
 lef = "build/rel_port/rel_port.lef"
 gds = "build/rel_port/6_final.gds"
+lib = { slow = "build/rel_port/rel_port_ss.lib", fast = "build/rel_port/rel_port_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -38,9 +38,18 @@ foreach inst [$block getInsts] {
   lappend partition_clock_pins $iterm
   $iterm disconnect
 }
-set divider_scan_pin [[$block findInst u_clock_div.u_mux.u_mux] findITerm B1]
+
+# The divider's register and the mux's scan input leave too: behind the register, its inverter, the mux and
+# the axi_clk tree, the register file would be clocked 350 ps after the core registers that it exchanges data
+# with, so the divider gets the earliest clock that a trunk of its own can give.
+set divider_mux [$block findInst u_clock_div.u_mux.u_mux]
+set divider_register [net_driver [[[net_driver [[$divider_mux findITerm A1] getNet]] findITerm A] getNet]]
+if {$divider_register eq "NULL" || ![[$divider_register getMaster] isSequential]} { error "no divider register behind the mux" }
+set divider_clock_pin [$divider_register findITerm CLK]
+[net_driver [[$divider_mux findITerm A1] getNet]] swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+set divider_scan_pin [$divider_mux findITerm B1]
+$divider_clock_pin disconnect
 $divider_scan_pin disconnect
-lappend sram_clock_pins $divider_scan_pin
 
 # MAC port buffers: one cell of a kind on every data bit and on tx_fclk, in the port band below the partition
 # pins, so that records and their clock keep the partition's window at the top's pins

@@ -1,0 +1,3 @@
+# With both corners in one session, tx_fclk takes the fast corner's latency against slow data, so repair leaves
+# tx_record alone; flat timing and sign-off judge the window one corner at a time.
+set_false_path -to [get_ports tx_record*]
