@@ -352,3 +352,43 @@ without taps.
      - ---
      - 8,143
      - ``top_placement_closure.rst``
+   * - T23
+     - ``rel_top``, 657.72 x 115.02 um, routing channel below the SRAMs
+     - placement, global-route trial
+     - -52.7
+     - -3,460
+     - -3.2
+     - 3,815 (trial)
+     - ---
+     - 8,133
+     - ``top_route.rst``
+   * - T24
+     - ``rel_top``, as T23, context RAMs 10.8 um clear of the bitmap columns
+     - placement, global-route trial
+     - -32.1
+     - -562
+     - -2.9
+     - 2,067 (trial)
+     - ---
+     - 8,106
+     - ``top_route.rst``
+   * - TC4
+     - ``rel_top``, T24 with own trunks and SRAM clock buffers
+     - clock tree
+     - -64.5
+     - -7,463
+     - -12.3
+     - ---
+     - ---
+     - 8,517
+     - ``top_clock_tree.rst``
+   * - G2
+     - ``rel_top``, TC4, 50 rounds of congestion repair
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - 470
+     - ---
+     - 8,517
+     - ``top_route.rst``

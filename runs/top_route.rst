@@ -87,3 +87,26 @@ With ideal clocks at placement the partitions' outputs carry their internal
 clock latency and the top's registers none, so paths from partition 0 to bank
 3 read about 150 ps worse than they will with the tree. The trials and
 placements ran at four and eight threads.
+
+Global route after the tree
+---------------------------
+
+Two global routes ran side by side on the tree of run TC4 after the shift-mode
+hold stage. G1 stopped congestion repair after ten rounds and overflowed 2,755
+times (M6 1,700, M4 910). Its repair on the global route's parasitics started
+at -502.9 ps (``scan_out[15]``, TNS -114,228 ps over 1,662 endpoints) and had
+not finished its first pass after 40 minutes, so it was stopped. G2 kept the
+router's 50 rounds, which took 1 hour 25 minutes, and ended at 470 overflows:
+
+.. code-block:: text
+
+   M2   631688  255185  40.40%  3 / 0 / 44
+   M4   957796  415185  43.35%  4 / 0 / 104
+   M6  1162488  368515  31.70%  3 / 0 / 315
+   Total 6517989 1780803 27.32% 11 / 1 / 470
+   Total wirelength: 1200374 um
+
+The top therefore goes from the first global route straight to detailed
+routing and leaves timing repair to the ECO stage on the extracted database
+(``repair_after_route`` in ``flow/rel_top/route_setup.tcl``). G2's route was
+not repaired or reported at global route.

@@ -22,10 +22,21 @@ set congestion_args {}
 if {[info exists allow_congestion] && $allow_congestion} {
   lappend congestion_args -allow_congestion
 }
+if {[info exists congestion_iterations]} {
+  lappend congestion_args -congestion_iterations $congestion_iterations
+}
 global_route -congestion_report_file $build/5_1_congestion.rpt -verbose {*}$congestion_args
 write_db $build/5_1_first.odb
 
-# repair on the routed parasitics; each round routes the changed nets again
+# repair on the routed parasitics; each round routes the changed nets again. A level may leave repair to the
+# ECO on the routed database.
+if {[info exists repair_after_route] && !$repair_after_route} {
+  estimate_parasitics -global_routing
+  source flow/scripts/report.tcl
+  report_stage 5_1_grt
+  write_db $build/5_1_grt.odb
+  exit
+}
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
