@@ -42,10 +42,18 @@ module rel_arm_queue #(
     end
   end
 
+  // The reset comes through the bank's reset pipeline, and from a random start
+  // the queue pops before it arrives, so the checks wait for this instance's
+  // first reset. The flag is a string, which synthesis does not build, set in
+  // an assertion's action, so that it leaves no cell in the netlist.
+  string reset_state = "random";
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push & full));
-      assert (!(pop & empty));
+      assert (reset_state == "random" || !(push & full));
+      assert (reset_state == "random" || !(pop & empty));
+    end else begin
+      assert (!rst_n) reset_state <= "reset";
     end
   end
 

@@ -92,8 +92,12 @@ module rel_async_fifo #(
   end
 
 `ifndef SYNTHESIS
+  logic rd_reset_seen = 1'b0;
+
   always @(posedge rd_clk) begin
-    if (rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_reset_seen <= 1'b1;
+    end else if (rd_reset_seen) begin
       assert (!(rd_pop && rd_empty))
         else $error("rel_async_fifo: pop of an empty or closed FIFO");
     end

@@ -295,8 +295,12 @@ module rel_path_table
   end
 
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(update_valid && issue_valid && update_path == issue_path))
         else $error("rel_path_table: updates of one path in consecutive cycles");
       assert (!(issue_valid && issue_path >= PATH_LIMIT))

@@ -200,11 +200,14 @@ module rel_record_builder
 
 `ifndef SYNTHESIS
   logic [PSN_BITS-1:0] return_distance;
+  logic                reset_seen = 1'b0;
 
   assign return_distance = return_psn - return_expected;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(return_valid && early_valid))
         else $error("rel_record_builder: returns closer than two cycles");
       assert (!(return_valid && return_new && !return_advanced)

@@ -93,8 +93,12 @@ module rel_retx_arbiter
   assign te_retx_data = out_data;
 
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(transfer && out_valid)) else $error("retransmit request lands on a full output register");
       assert ($onehot0(grant)) else $error("several banks granted");
     end

@@ -248,8 +248,12 @@ module rel_send_path
     assign returned[b] = pop_seen;
 
 `ifndef SYNTHESIS
+    logic buffer_reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        buffer_reset_seen <= 1'b1;
+      end else if (buffer_reset_seen) begin
         assert (!(fill && !pop && count == CREDIT_BITS'(DEPTH))) else $error("arm buffer %0d overflows", b);
         assert (int'(credit[b]) + int'(count) <= DEPTH) else $error("credits of bank %0d exceed its buffer", b);
       end
@@ -258,8 +262,12 @@ module rel_send_path
   end
 
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && accept) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && accept) begin
       assert (head_move) else $error("send event accepted while the input register is held");
     end
   end

@@ -182,11 +182,17 @@ module rel_wheel (
     end
   end
 
+  // judged from this instance's first reset on; the flag is a string, which
+  // synthesis does not build, set in an assertion's action
+  string reset_state = "random";
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(advance & (take | free)));
-      assert (!(pop & (queue_count == 3'd0)));
-      assert (!(push & queue_full));
+      assert (reset_state == "random" || !(advance & (take | free)));
+      assert (reset_state == "random" || !(pop & (queue_count == 3'd0)));
+      assert (reset_state == "random" || !(push & queue_full));
+    end else begin
+      assert (!rst_n) reset_state <= "reset";
     end
   end
 

@@ -9,3 +9,5 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/rel_regfile.sv" -match "*'axi_*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/rel_send_path.sv" -match "*'te_send_data'[18:0]*"
 // cell behaviour for simulation
 lint_off -rule DECLFILENAME -file "*/tests/unit/top/cells.v"
+// the assertions' reset flags keep their declared start value under a random start
+lint_off -rule PROCASSINIT -file "*/rtl/*.sv" -match "*reset_s*"
