@@ -263,6 +263,52 @@ three cycles after the read.
      - spare
      - one crossbar stage if the floorplan needs it
 
+The RTL has no spare crossbar stage, so an event that is not held up is in
+the write slot in cycle 8, with its pop from the event FIFO as cycle 1. The
+assertions below hold this schedule in every testbench run. Each reads only
+the signals of its own module, so the partition's netlist can replace its RTL
+in gate-level simulation, and each judges only after its own instance has
+been reset, because the banks and partitions take their resets from pipeline
+registers that start at random there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - assertion
+     - cycles
+   * - ``rel_event_check``
+     - a packet event popped while the FIFO output and check registers move
+       on is in ``req_valid`` 3 cycles later, in a ``req_frame`` cycle
+     - 1 to 4
+   * - ``rel_frame``
+     - every partition's ``req_frame`` equals every bank's ``frame``
+     - 4
+   * - ``rel_top``
+     - a bank's ``port_valid`` follows the partition's ``req_valid`` in the
+       same cycle
+     - 4
+   * - ``rel_bank``
+     - a packet-event request in a frame cycle, with no other port and no
+       arm or expiry requesting, is granted in that cycle
+     - 4
+   * - ``rel_bank``
+     - a granted packet event is in the write slot 4 cycles after its grant,
+       with its connection, PSN and port
+     - 4 to 8
+   * - ``rel_bank``
+     - the return bus is valid in the cycle after the write slot
+     - 8 to 9
+   * - ``rel_return_xbar``
+     - the partition's ``ret_*`` follow the bank's return bus by one cycle
+     - 9 to 10
+
+The bypass has assertions of its own in ``rel_bank``, for packet events of
+one entry granted in consecutive frames. The second event is granted in its
+frame whenever it is the only request there, as any packet event is, and in
+its M1 cycle the first is in the write slot with the bypass selected, so the
+second reaches its own write slot 4 cycles after its grant.
+
 Frame work reads both RAMs in a read slot and writes them in the write slot:
 packet events, connection opens, arms and expiries. A second frame work on
 the same entry reads the RAMs before the first has written them. M1 compares

@@ -132,10 +132,16 @@ module rel_event_check
     end
   end
 
+  // Assertions judge only after this instance's first reset, which the reset
+  // branch below records in an assertion's action. A string is not built by
+  // synthesis, so neither the flag nor its update reaches the netlist.
+  string reset_state = "random";
+
   // request register, held until the grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
+      assert (!rst_n) reset_state <= "reset";
     end else if (request_load) begin
       req_valid <= 1'b1;
     end else if (req_grant) begin
@@ -157,10 +163,20 @@ module rel_event_check
   assign update_path = checked_path;
   assign update_rtt = checked_rtt;
 
+  // A packet popped while the stages ahead move on reaches req_valid exactly
+  // three cycles later, in a req_frame cycle. The property is a plain
+  // expression, without |->, because Icarus parses no other kind.
+  assert property (@(posedge clk)
+    !(reset_state == "reset" && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
+      && $past(fifo_pop && fifo_packet, 3) && $past(head_advance, 2) && $past(request_load, 1))
+    || (req_valid && req_frame && req_kind == REQ_DATA
+        && req_conn == $past(fifo_data[EV_CONN_HI:EV_CONN_LO], 3)
+        && req_psn == $past(fifo_data[EV_PSN_HI:EV_PSN_LO], 3)));
+
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(req_grant && !req_valid))
+      assert (reset_state == "random" || !(req_grant && !req_valid))
         else $error("rel_event_check: grant without a request");
     end
   end

@@ -14,6 +14,11 @@ module rel_frame
   logic rst_trunk_n;
   logic phase;
 
+  // the assertion below judges from two cycles after the first trunk reset,
+  // when every leaf has loaded from the trunk; the flag is a string, which
+  // synthesis does not build, set in an assertion's action
+  string reset_state = "random";
+
   // trunk stage near the clock entry
   always_ff @(posedge clk) begin
     rst_trunk_n <= rst_sync_n;
@@ -22,6 +27,7 @@ module rel_frame
   always_ff @(posedge clk) begin
     if (!rst_trunk_n) begin
       phase <= 1'b0;
+      assert (!rst_trunk_n) reset_state <= "reset";
     end else begin
       phase <= !phase;
     end
@@ -90,5 +96,12 @@ module rel_frame
 
   assign send_rst_n = send_leaf_n;
   assign counter_rst_n = counter_leaf_n;
+
+  // the ports' req_frame is the banks' frame, so a request that reaches
+  // req_valid in a req_frame cycle is arbitrated in that cycle
+  assert property (@(posedge clk)
+    reset_state == "reset" && $past(reset_state == "reset")
+    |-> bank_frame == {BANKS{port_frame[0]}} && port_frame == {PORTS{port_frame[0]}}
+        && bank_rst_n == {BANKS{port_rst_n[0]}} && port_rst_n == {PORTS{port_rst_n[0]}});
 
 endmodule

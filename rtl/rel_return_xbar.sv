@@ -22,6 +22,11 @@ module rel_return_xbar
   output logic [PORTS-1:0][WINDOW-1:0]    ret_window
 );
 
+  // The assertions judge from each port's first reset on, which its reset
+  // branch records in an assertion's action. Strings are not built by
+  // synthesis, so neither the flags nor their updates reach the netlist.
+  string reset_state [PORTS] = '{default: "random"};
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     (* keep *)
     logic [BANKS-1:0]     match;
@@ -58,6 +63,7 @@ module rel_return_xbar
     always_ff @(posedge clk) begin
       if (!rst_n[p]) begin
         ret_valid[p] <= 1'b0;
+        assert (!rst_n[p]) reset_state[p] <= "reset";
       end else begin
         ret_valid[p] <= |match;
       end
@@ -73,11 +79,20 @@ module rel_return_xbar
       ret_window[p] <= window;
     end
 
+    // a bank's return is at the partition one cycle after the bank's bus
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assert property (@(posedge clk)
+        reset_state[p] == "reset" && rst_n[p] && $past(rst_n[p]) && $past(bank_valid[b] && bank_port[b] == p[1:0])
+        |-> ret_valid[p] && ret_conn[p] == $past(bank_conn[b]) && ret_psn[p] == $past(bank_psn[b])
+            && ret_window[p] == $past(bank_window[b]));
+    end
+
 `ifndef SYNTHESIS
     // every bank has the same latency and a port issues at most one request in two cycles
     always_ff @(posedge clk) begin
       if (rst_n[p]) begin
-        assert ($onehot0(match)) else $error("port %0d: return buses of several banks valid at once", p);
+        assert (reset_state[p] == "random" || $onehot0(match))
+          else $error("port %0d: return buses of several banks valid at once", p);
       end
     end
 `endif

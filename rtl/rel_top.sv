@@ -234,6 +234,13 @@ module rel_top
     .bank_port_grant (bank_port_grant)
   );
 
+  // no crossbar stage: a bank sees a request in the cycle the partition drives it
+  for (genvar b = 0; b < BANKS; b++) begin : g_request_check
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      assert property (@(posedge core_clk) bank_port_valid[b][p] == (req_valid[p] && req_conn[p][1:0] == 2'(b)));
+    end
+  end
+
   // send path
   logic [BANKS-1:0]                   arm_valid;
   logic [BANKS-1:0]                   arm_ready;

@@ -11,7 +11,8 @@ test -f "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" || { echo "FAIL: ASAP7 cell mode
 mkdir -p "$work"
 trap 'rm -rf "$work"' EXIT
 
-iverilog -g2012 -o "$work/sim" -s tb_rel_port \
+# Icarus has neither $past nor concurrent assertions, so it runs only the immediate ones
+iverilog -g2012 -gsupported-assertions -o "$work/sim" -s tb_rel_port \
   "$rtl/rel_pkg.sv" \
   "$rtl/rel_sync.sv" \
   "$rtl/rel_reset_sync.sv" \
