@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := help
 
-.PHONY: help ci signoff model model-tests scan-sim scan-sim-cases four-state four-state-cases
+.PHONY: help ci signoff model model-tests scan-sim scan-sim-cases four-state four-state-cases assertion-cases
 
 help:
 	@echo "make ci           the checks that CI runs"
@@ -11,6 +11,7 @@ help:
 	@echo "make scan-sim-cases LEVEL=...  the same on bad inputs, each of which must fail"
 	@echo "make four-state                four-state simulation of the top's RTL out of reset"
 	@echo "make four-state-cases          the same on bad inputs, each of which must fail"
+	@echo "make assertion-cases           testbench builds with one pipeline fault each, each stopped by its assertion"
 	@echo "make rel_port-place, rel_top-floorplan, ...   flow stages of a level"
 
 include flow/flow.mk
@@ -48,3 +49,7 @@ four-state:
 
 four-state-cases:
 	BUILD_DIR=build/rel_top PLATFORM_DIR=$(PLATFORM_DIR) scripts/four_state_cases.sh
+
+# the latency and bypass assertions, each on a copy of the RTL that breaks it
+assertion-cases:
+	BUILD_DIR=build/rel_top THREADS=$(THREADS) scripts/assertion_cases.sh
