@@ -80,17 +80,16 @@ pass beside the layout, timing and deck checks. Its figures are in
 Open items
 ----------
 
+Gate-level simulation failed in this run and passed later in a run of its
+own, once the RTL's assertions waited for their first reset
+(``runs/rel_port_gatesim.rst``).
+
 .. list-table::
    :header-rows: 1
 
    * - check
      - figure
      - cause
-   * - gatesim
-     - every run fails from the second random start and from all ones
-     - the top's arm queue assertion (``rel_arm_queue.sv`` line 48) fires
-       before the bank's pipelined reset has reached it; the top is
-       simulated as RTL here
    * - rtl
      - 3 outputs and 398 registers differ
      - the synthesized netlist already differs from the RTL (reserved record
