@@ -97,8 +97,8 @@ module rel_async_fifo #(
   always @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_reset_seen <= 1'b1;
-    end else if (rd_reset_seen) begin
-      assert (!(rd_pop && rd_empty))
+    end else begin
+      assert (!rd_reset_seen || !(rd_pop && rd_empty))
         else $error("rel_async_fifo: pop of an empty or closed FIFO");
     end
   end

@@ -300,12 +300,13 @@ module rel_path_table
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-    end else if (reset_seen) begin
-      assert (!(update_valid && issue_valid && update_path == issue_path))
+    end else begin
+      assert (!reset_seen || !(update_valid && issue_valid && update_path == issue_path))
         else $error("rel_path_table: updates of one path in consecutive cycles");
-      assert (!(issue_valid && issue_path >= PATH_LIMIT))
+      assert (!reset_seen || !(issue_valid && issue_path >= PATH_LIMIT))
         else $error("rel_path_table: update of a path outside the table");
-      assert (!(error_valid && (smooth_sum[RTT_BITS] || variance_sum[SUM_BITS-1:RTT_BITS+2] != '0)))
+      assert (!reset_seen
+              || !(error_valid && (smooth_sum[RTT_BITS] || variance_sum[SUM_BITS-1:RTT_BITS+2] != '0)))
         else $error("rel_path_table: update result beyond 16 bits");
     end
   end

@@ -207,10 +207,10 @@ module rel_record_builder
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-    end else if (reset_seen) begin
-      assert (!(return_valid && early_valid))
+    end else begin
+      assert (!reset_seen || !(return_valid && early_valid))
         else $error("rel_record_builder: returns closer than two cycles");
-      assert (!(return_valid && return_new && !return_advanced)
+      assert (!reset_seen || !(return_valid && return_new && !return_advanced)
               || (return_distance != '0 && return_distance < PSN_BITS'(WINDOW)))
         else $error("rel_record_builder: new event outside the window");
     end

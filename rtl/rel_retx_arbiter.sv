@@ -98,9 +98,9 @@ module rel_retx_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-    end else if (reset_seen) begin
-      assert (!(transfer && out_valid)) else $error("retransmit request lands on a full output register");
-      assert ($onehot0(grant)) else $error("several banks granted");
+    end else begin
+      assert (!reset_seen || !(transfer && out_valid)) else $error("retransmit request lands on a full output register");
+      assert (!reset_seen || $onehot0(grant)) else $error("several banks granted");
     end
   end
 `endif

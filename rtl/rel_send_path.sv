@@ -253,9 +253,11 @@ module rel_send_path
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         buffer_reset_seen <= 1'b1;
-      end else if (buffer_reset_seen) begin
-        assert (!(fill && !pop && count == CREDIT_BITS'(DEPTH))) else $error("arm buffer %0d overflows", b);
-        assert (int'(credit[b]) + int'(count) <= DEPTH) else $error("credits of bank %0d exceed its buffer", b);
+      end else begin
+        assert (!buffer_reset_seen || !(fill && !pop && count == CREDIT_BITS'(DEPTH)))
+          else $error("arm buffer %0d overflows", b);
+        assert (!buffer_reset_seen || int'(credit[b]) + int'(count) <= DEPTH)
+          else $error("credits of bank %0d exceed its buffer", b);
       end
     end
 `endif
@@ -267,8 +269,8 @@ module rel_send_path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-    end else if (reset_seen && accept) begin
-      assert (head_move) else $error("send event accepted while the input register is held");
+    end else if (accept) begin
+      assert (!reset_seen || head_move) else $error("send event accepted while the input register is held");
     end
   end
 `endif
