@@ -66,14 +66,15 @@ Results
      - 25,235 cells
      - 25,245 cells, rejected
 
-The run took 1,097 s with two jobs:
+The first run after the fix failed only on its pending row, which was then
+removed. The run on the final RTL took 1,108 s with three jobs:
 
 .. code-block:: text
 
    FAIL  gatesim      24 of 25 items passed, 1097 s
            fail pending/*: nothing fails under the pending row rel_port:gatesim:*: remove the row
+   PASS  gatesim      24 of 24 items passed, 1108 s
 
-The one failing item was the pending row, which has been removed. The run
-used the partition's netlists and database of the routed partition build,
+Both runs used the netlists and database of the routed partition build,
 whose synthesized netlist is the one above. The top's own gate-level
-simulation was not run.
+simulation and the mutant check were not run.
