@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := help
 
-.PHONY: help ci signoff model model-tests scan-sim scan-sim-cases four-state four-state-cases flat-timing flat-timing-cases
+.PHONY: help ci signoff model model-tests scan-sim scan-sim-cases four-state four-state-cases flat-timing flat-timing-cases assertion-cases
 
 help:
 	@echo "make ci           the checks that CI runs"
@@ -13,6 +13,7 @@ help:
 	@echo "make four-state-cases          the same on bad inputs, each of which must fail"
 	@echo "make flat-timing               both levels' final netlists and parasitics timed as one, both modes and corners"
 	@echo "make flat-timing-cases         the same on bad inputs, each of which must fail"
+	@echo "make assertion-cases           testbench builds with one pipeline fault each, each stopped by its assertion"
 	@echo "make rel_port-place, rel_top-floorplan, ...   flow stages of a level"
 
 include flow/flow.mk
@@ -76,3 +77,6 @@ flat-run:
 
 flat-timing-cases:
 	FLAT_ROOT=$(FLAT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing_cases.sh
+# the latency and bypass assertions, each on a copy of the RTL that breaks it
+assertion-cases:
+	BUILD_DIR=build/rel_top THREADS=$(THREADS) scripts/assertion_cases.sh

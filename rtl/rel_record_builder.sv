@@ -200,14 +200,17 @@ module rel_record_builder
 
 `ifndef SYNTHESIS
   logic [PSN_BITS-1:0] return_distance;
+  logic                reset_seen = 1'b0;
 
   assign return_distance = return_psn - return_expected;
 
   always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(return_valid && early_valid))
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      assert (!reset_seen || !(return_valid && early_valid))
         else $error("rel_record_builder: returns closer than two cycles");
-      assert (!(return_valid && return_new && !return_advanced)
+      assert (!reset_seen || !(return_valid && return_new && !return_advanced)
               || (return_distance != '0 && return_distance < PSN_BITS'(WINDOW)))
         else $error("rel_record_builder: new event outside the window");
     end

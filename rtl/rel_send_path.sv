@@ -248,19 +248,29 @@ module rel_send_path
     assign returned[b] = pop_seen;
 
 `ifndef SYNTHESIS
+    logic buffer_reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(fill && !pop && count == CREDIT_BITS'(DEPTH))) else $error("arm buffer %0d overflows", b);
-        assert (int'(credit[b]) + int'(count) <= DEPTH) else $error("credits of bank %0d exceed its buffer", b);
+      if (!rst_n) begin
+        buffer_reset_seen <= 1'b1;
+      end else begin
+        assert (!buffer_reset_seen || !(fill && !pop && count == CREDIT_BITS'(DEPTH)))
+          else $error("arm buffer %0d overflows", b);
+        assert (!buffer_reset_seen || int'(credit[b]) + int'(count) <= DEPTH)
+          else $error("credits of bank %0d exceed its buffer", b);
       end
     end
 `endif
   end
 
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && accept) begin
-      assert (head_move) else $error("send event accepted while the input register is held");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (accept) begin
+      assert (!reset_seen || head_move) else $error("send event accepted while the input register is held");
     end
   end
 `endif
