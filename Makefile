@@ -77,6 +77,7 @@ flat-run:
 
 flat-timing-cases:
 	FLAT_ROOT=$(FLAT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing_cases.sh
+
 # the latency and bypass assertions, each on a copy of the RTL that breaks it
 assertion-cases:
 	BUILD_DIR=build/rel_top THREADS=$(THREADS) scripts/assertion_cases.sh
