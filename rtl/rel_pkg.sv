@@ -50,6 +50,8 @@ package rel_pkg;
   localparam int REC_CONN_LO = 28;
   localparam int REC_PSN_HI = 27;
   localparam int REC_PSN_LO = 4;
+  localparam int REC_RSVD_HI = 3;
+  localparam int REC_RSVD_LO = 1;
   localparam int REC_PARITY = 0;
 
   localparam logic REC_KIND_ACK = 1'b0;

@@ -31,6 +31,11 @@ module rel_record_out
   end
 
   // straight from the launch flops, matched to tx_fclk
-  assign tx_record = {launch_valid, launch_data};
+  // the reserved bits are tied to 0 instead, because their flops and FIFO lanes
+  // are never reset and would read unknown until the first record
+  always_comb begin
+    tx_record = {launch_valid, launch_data};
+    tx_record[REC_RSVD_HI:REC_RSVD_LO] = '0;
+  end
 
 endmodule
