@@ -72,6 +72,16 @@ without taps.
      - ---
      - 4,006
      - ``rel_port_placement.rst``
+   * - P6
+     - ``rel_port``, as P5, memories mapped to flops before synthesis
+     - placement
+     - +4.1
+     - 0
+     - 13.6
+     - ---
+     - ---
+     - 3,975
+     - Port partition RTL comparison
    * - C7
      - ``rel_port``, PATHS 63
      - clock tree
