@@ -76,6 +76,11 @@ names it):
            note: not a full proof: 4 of 17570 compare points rest on 20000 random cycles
            (u_record_builder.entry_conn[0][2], u_record_builder.entry_conn[0][3], u_record_builder.entry_conn[1][3] and 1 more)
 
+Run again on the old routed database with the new RTL, the check passes the
+outputs and still fails 374 of 5,836 next states, all in the renumbered
+words and the registers that read them, so the routed database cannot pass
+until the partition is laid out from the new netlist.
+
 A Yosys proof of its own (``equiv_simple`` and ``equiv_induct``, registers
 paired by exact name, the RTL read with its memories mapped and not
 optimised) agrees. On the new netlist it leaves 10 registers unproven, all

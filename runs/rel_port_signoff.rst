@@ -93,9 +93,11 @@ Open items
        simulated as RTL here
    * - rtl
      - 3 outputs and 398 registers differ
-     - the synthesized netlist already differs from the RTL (reserved record
-       bits from unreset flops, the record FIFO's memory, merged path-table
-       registers); equiv proves the final netlist equal to it
+     - the synthesized netlist already differed from the RTL (reserved record
+       bits from unreset flops, record FIFO lanes and path-table entries
+       renumbered by the memory passes); both are mended in the RTL and in
+       synthesis, and the new netlist passes once placed (Port partition RTL
+       comparison, Results), but this database predates it
 
 Checks of the MAC side
 ----------------------
