@@ -5,6 +5,10 @@ SDC_SHIFT = constraints/rel_port_shift.sdc
 CLOCK_PERIOD_PS = 909
 VT_LIST = LVT SLVT
 
+# memories as flops before synthesis optimises them, so that the record FIFO's lanes and the path table's entries
+# keep their RTL names for the rtl check
+SYNTH_EARLY_MEMORY_MAP = 1
+
 CORE_UTILIZATION = 58
 CORE_ASPECT = 0.4
 CORE_MARGIN = 1.08

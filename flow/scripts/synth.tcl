@@ -72,10 +72,13 @@ setattr -set keep 1 rel_clock_mux*/t:* rel_clock_buffer*/t:*
 flatten
 set synchronizers [selected_names $build/1_synth.sync a:synchronizer]
 
-# memories become flops here, one word each under its RTL name, before the memory passes of synth can drop
-# constant lanes or join words into wide ports, which renumbers the flops that the rtl check pairs by name
-memory_collect
-memory_map
+# a level may map its memories to flops here, one word each under its RTL name, before the memory passes of
+# synth can drop constant lanes or join words into wide ports, which renumbers the flops that the rtl check
+# pairs by name
+if {[llength [env_list SYNTH_EARLY_MEMORY_MAP]]} {
+  memory_collect
+  memory_map
+}
 
 # generic synthesis
 synth -top $design -flatten -noabc
