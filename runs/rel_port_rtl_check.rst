@@ -51,10 +51,15 @@ runs.
 Fix
 ---
 
-Synthesis maps every memory to flops right after flattening, before the
-memory passes of ``synth`` can drop lanes or widen ports. Each word keeps
-its RTL name and width, and a constant lane goes as single flops without
+The partition's synthesis maps every memory to flops right after
+flattening (the level setting ``SYNTH_EARLY_MEMORY_MAP``), before the memory
+passes of ``synth`` can drop lanes or widen ports. Each word keeps its RTL
+name and width, and a constant lane goes as single flops without
 renumbering the rest. The mapping is exact, so the function is unchanged.
+The top does not take the setting. Its memories (the arm queues and the
+wheel slot queues) keep their words and lanes in the memory passes, and
+mapped early its netlist grew from 55,250 to 55,375 cells, so it stays as
+it was.
 
 The record output ties the reserved bits to 0 in the RTL, as the interface
 specification gives them. This does not change the synthesized netlist,
