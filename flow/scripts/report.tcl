@@ -35,7 +35,7 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
 
   # cells by kind and flavor
-  set counts [dict create cells 0 flops 0 taps 0 buffers 0 LVT 0 SLVT 0 RVT 0]
+  set counts [dict create cells 0 flops 0 clock_gates 0 taps 0 buffers 0 LVT 0 SLVT 0 RVT 0]
   set area 0.0
   set macro_area 0.0
   foreach inst [$::block getInsts] {
@@ -49,6 +49,7 @@ proc report_stage {stage} {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[string match TAPCELL* $name]} { dict incr counts taps }
     if {[regexp {^(DFF|SDF)} $name]} { dict incr counts flops }
+    if {[string match ICG* $name]} { dict incr counts clock_gates }
     if {[regexp {^(BUF|HB)} $name]} { dict incr counts buffers }
     if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> tag]} { dict incr counts [dict get {L LVT SL SLVT R RVT} $tag] }
   }
