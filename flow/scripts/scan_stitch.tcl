@@ -218,12 +218,25 @@ dict for {chain members} $chains {
 }
 close $record
 
-# scan enable tree, the clock gates' test enables among its loads
+# Scan enable tree, the clock gates' test enables among its loads. A buffer that timing-driven placement put on scan_en
+# ahead of the gates goes once it drives nothing.
 set scan_enable [[$block findBTerm scan_en] getNet]
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal]} { lappend enables $iterm }
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test [$inst findITerm SE]
+  $test disconnect
+  lappend enables $test
 }
 fanout_tree $scan_enable $enables scan_en
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
 
 foreach inst $untouchable {
   $inst setDoNotTouch 1
