@@ -1,5 +1,5 @@
 proc group_slack {group side} {
-  set ends [find_timing_paths -path_group $group -path_delay $side -sort_by_slack -group_path_count 100000]
+  set ends [find_timing_paths -path_group [list $group] -path_delay $side -sort_by_slack -group_path_count 100000]
   set worst 1e30
   set total 0.0
   foreach end $ends {
@@ -19,6 +19,8 @@ proc report_stage {stage} {
   puts $summary [format "%-12s %-6s %10s %12s %10s" group check wns_ps tns_ps endpoints]
   set groups {}
   foreach clock [all_clocks] { lappend groups [get_name $clock] }
+  # the max_delay bounds of the clock crossings form a group of their own
+  if {"path delay" in [sta::path_group_names]} { lappend groups {path delay} }
   foreach group $groups {
     foreach side {max min} {
       lassign [group_slack $group $side] worst total count
