@@ -139,7 +139,7 @@ foreach bterm $rx_event x [concat [lrange $receive_x 0 35] [lrange $receive_x 37
   incr index
 }
 
-# The rx_fclk clock mux goes behind its pin, above the capture rows. Left free, the placer pulled it 34 um north
+# The rx_fclk clock mux goes behind its pin, above the capture rows. Left free, the placer pulled it 33 um north
 # toward the core_clk pin once clock gates took most flops off core_clk, which cost the capture flops 38 ps of
 # insertion. It stays free of dont_touch, since the tree stage rewires its test input.
 set mux [$block findInst u_rx_clock_mux.u_mux]
