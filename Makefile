@@ -41,7 +41,7 @@ scan-sim:
 	python3 scripts/scan_sim.py --level $(LEVEL) --database $(SCAN_ROOT)/$(LEVEL)/$(SCAN_STAGE).odb \
 	  --chains $(SCAN_ROOT)/$(LEVEL)/$(SCAN_CHAIN_STAGE).chains --scan-chains '$(SCAN_CHAINS)' \
 	  $(foreach block,$(BLOCK_LEVELS),--block $(block):$(BLOCK_ROOT)/$(block)/$(SCAN_STAGE).odb:$(BLOCK_ROOT)/$(block)/$(SCAN_CHAIN_STAGE).chains) \
-	  $(foreach model,$(wildcard rtl/macros/*.sv rtl/cells/*.v),--model $(model)) \
+	  $(foreach model,$(wildcard rtl/macros/*.sv),--model $(model)) \
 	  --platform $(PLATFORM_DIR) --flavors '$(VT_LIST)' --work $(BUILD_DIR)/scan_sim
 
 scan-sim-cases:

@@ -43,15 +43,10 @@ set core_outputs [get_ports {req_valid req_kind req_conn* req_psn* req_ack_reque
 set_output_delay {*}$core -max $strip_output $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# req_grant, req_frame, rto_*, core_rst_n, scan_in come from a bank or the register file 500 um along the strip (60 ps clock-to-output, 0.75 ps/um buffered)
-set strip_inputs [get_ports {req_grant req_frame rto_valid rto_path* core_rst_n scan_in*}]
+# req_grant, req_frame, rto_*, core_rst_n, scan_* come from a bank or the register file 500 um along the strip (60 ps clock-to-output, 0.75 ps/um buffered)
+set strip_inputs [get_ports {req_grant req_frame rto_valid rto_path* core_rst_n scan_en scan_in*}]
 set_input_delay {*}$core -max $strip_input $strip_inputs
 set_input_delay {*}$core -min $from_register $strip_inputs
-
-# scan_en stays at 0 in functional use, where the top holds it by case analysis, so its functional bound only keeps
-# the enable tree to the 1,414 MAC-side flops inside the cycle; shift times it against scan_clk
-set_input_delay {*}$core -max $near_input [get_ports scan_en]
-set_input_delay {*}$core -min $from_register [get_ports scan_en]
 
 # ret_* come from the return register next to the partition (60 ps clock-to-output, 90 ps of wire)
 # cfg_* are registered again beside the partition, which the four cycles allowed for a register write leave room for

@@ -162,7 +162,7 @@ clear carries no event. The MAC has no back-pressure.
      - 0 packet (data) event, 1 ACK event, 2 and 3 illegal
    * - 67:61
      - path
-     - fabric path; must be below ``PATHS`` (96)
+     - fabric path; must be below ``PATHS`` (63)
    * - 60:51
      - conn
      - connection
@@ -337,7 +337,7 @@ updates entry ``k`` in event order:
 The timeout of path ``k`` in wheel ticks is
 ``T = min(255, max(RTO_MIN, (S + 4 V) >> RTO_SHIFT))`` for a valid entry and
 ``RESTART`` for an entry with no sample yet, and for a path number of
-``PATHS`` (96) or more, which has no entry.
+``PATHS`` (63) or more, which has no entry.
 
 Transport send and retransmit
 -----------------------------

@@ -454,54 +454,6 @@ and out of the core are timed as ordinary paths. ``rx_fclkN`` is asynchronous
 to ``core_clk`` and to the other ports, and crosses only through the event
 and record FIFOs and the reset handshakes.
 
-Clock gates
-~~~~~~~~~~~
-
-Inside a partition, every group of 16 or more ``core_clk`` registers that
-share one enable is clocked through an ``ICGx1_ASAP7_75t_L`` in place of an
-enable multiplexer at each register. The gate's test enable (SE) is
-``scan_en``, so every gated register shifts. The MAC side keeps its enable
-multiplexers, because its tree is built around the matched capture and
-launch registers. Synchronizer stages have no enable and are never gated.
-
-.. list-table::
-   :header-rows: 1
-
-   * - registers
-     - clock
-     - gates
-     - registers a gate
-   * - path RTT table
-     - ``core_clk``
-     - 68
-     - 23 to 70, 49 for each path entry
-   * - gap scan and record builder
-     - ``core_clk``
-     - 6
-     - 38 to 190
-   * - event check and request register
-     - ``core_clk``
-     - 3
-     - 36 to 71
-   * - record FIFO words
-     - ``core_clk``
-     - 8
-     - 36
-   * - event FIFO words, record launch, capture
-     - ``rx_fclk``
-     - none
-     - ---
-   * - FIFO pointers, event counters, valid bits
-     - both
-     - none
-     - at most 9, reset before enable
-
-A gate and the tree behind it cost about 1 um2 and an enable multiplexer
-about 0.21 um2 a register, so a gate pays for itself in area from about five
-registers. The limit of 16 keeps each gated tree at half a leaf cluster or
-more, because the tool builds every gated tree on its own and balances the
-gated trees against each other only coarsely.
-
 Resets
 ------
 

@@ -1,7 +1,7 @@
 package rel_pkg;
 
   // sizing
-  localparam int PATHS = 96;
+  localparam int PATHS = 63;
   localparam int PATH_BITS = 7;
   localparam int PORTS = 4;
   localparam int BANKS = 4;

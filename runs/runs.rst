@@ -92,56 +92,6 @@ without taps.
      - ---
      - 4,131
      - ``rel_port_clock_tree.rst``
-   * - B1
-     - ``rel_port``, PATHS 63, as C7 on the present flow
-     - clock tree
-     - +0.7
-     - 0
-     - 9.2
-     - ---
-     - ---
-     - 4,131
-     - ``rel_port_clock_gating.rst``
-   * - K1
-     - ``rel_port``, clock gates on both clocks
-     - clock tree, hold repair stopped (RSZ-0060)
-     - -17.1
-     - ---
-     - -80.5
-     - ---
-     - ---
-     - ---
-     - ``rel_port_clock_gating.rst``
-   * - K2
-     - ``rel_port``, clock gates on ``core_clk``
-     - clock tree, hold repair stopped (RSZ-0060)
-     - -4.3
-     - ---
-     - -38.9
-     - ---
-     - ---
-     - ---
-     - ``rel_port_clock_gating.rst``
-   * - K3
-     - ``rel_port``, as K2, mux fixed, chains by gate, gate clusters of 8
-     - clock tree
-     - -13.9
-     - -84.8
-     - 8.7
-     - ---
-     - ---
-     - 3,450
-     - ``rel_port_clock_gating.rst``
-   * - K4
-     - ``rel_port``, as K3, gates in the scan enable tree, crossings at -20.4 ps
-     - clock tree
-     - -15.7
-     - -15.7
-     - 8.7
-     - ---
-     - ---
-     - 3,451
-     - ``rel_port_clock_gating.rst``
    * - G1
      - ``rel_port``, PATHS 63
      - global route

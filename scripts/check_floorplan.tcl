@@ -255,19 +255,7 @@ set high [expr {$target + $::env(UTIL_ABOVE)}]
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% against %.0f%% (accepted %.0f to %.0f at this stage)" $utilization $target $low $high]
 
-# the net ahead of any clock gates
-proc clock_root {net} {
-  while 1 {
-    set gate NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gate [$iterm getInst] }
-    }
-    if {$gate eq "NULL"} { return $net }
-    set net [[$gate findITerm CLK] getNet]
-  }
-}
-
-# scan chains: one clock net per chain, taken ahead of the clock gates, and no synchronizer at a chain's end
+# scan chains: one clock net per chain, no synchronizer at a chain's end
 if {[info exists ::env(CHAINS)]} {
   set chains 0
   set mixed {}
@@ -303,7 +291,7 @@ if {[info exists ::env(CHAINS)]} {
         set flop [$iterm getInst]
         incr on_chain
         set clock_net [[$flop findITerm CLK] getNet]
-        if {$clock_net ne "NULL"} { lappend clocks [[clock_root $clock_net] getName] }
+        if {$clock_net ne "NULL"} { lappend clocks [$clock_net getName] }
         set last [$flop getName]
         set next [[$flop findITerm QN] getNet]
       }

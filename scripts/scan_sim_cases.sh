@@ -14,7 +14,7 @@ blocks=()
 for block in ${BLOCK_LEVELS:-}; do
   blocks+=(--block "$block:${BLOCK_ROOT:-build}/$block/3_place.odb:${BLOCK_ROOT:-build}/$block/3_place.chains")
 done
-for model in rtl/macros/*.sv rtl/cells/*.v; do
+for model in rtl/macros/*.sv; do
   blocks+=(--model "$model")
 done
 mkdir -p "$work"
@@ -59,21 +59,6 @@ DATABASE=$database CHAINS=$chains CHAIN=1 POSITION=700 OUTPUT=$work/broken_link.
   openroad -no_init -exit tests/cases/scan_break_link.tcl > "$work/broken_link_edit.log" 2>&1 \
   || { echo "scan-sim-cases: FAIL, the database edit failed (log $work/broken_link_edit.log)"; exit 1; }
 expect_failure broken_link "scan_out wrong" --database "$work/broken_link.odb" --chains "$chains"
-
-# every clock gate's SE tied low
-DATABASE=$database OUTPUT=$work/gate_enable_low.odb \
-  openroad -no_init -exit tests/cases/scan_gate_enable_low.tcl > "$work/gate_enable_low_edit.log" 2>&1 \
-  || { echo "scan-sim-cases: FAIL, the database edit failed (log $work/gate_enable_low_edit.log)"; exit 1; }
-expect_failure gate_enable_low "flops hold the wrong bits" --database "$work/gate_enable_low.odb" --chains "$chains"
-
-# no model for the clock gate
-full=("${blocks[@]}")
-blocks=()
-for ((index = 0; index < ${#full[@]}; index += 2)); do
-  [[ ${full[index + 1]} == rtl/cells/* ]] || blocks+=("${full[index]}" "${full[index + 1]}")
-done
-expect_failure missing_gate_model "no simulation model for ICG" --database "$database" --chains "$chains"
-blocks=("${full[@]}")
 
 # chain 2 missing from the chain list
 grep -v '^2 ' "$chains" > "$work/missing.chains"

@@ -40,15 +40,9 @@ name = ["ret_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.025, 0.150]
 
-# the scan enable is held at 0 by the top in functional use
-[[timing.port]]
-name = ["scan_en"]
-modes = ["func"]
-input_ns = [0.025, 0.150]
-
 # grant, frame, look-up, reset and scan inputs cross the strip
 [[timing.port]]
-name = ["req_grant", "req_frame", "rto_valid", "rto_path*", "core_rst_n", "scan_in*"]
+name = ["req_grant", "req_frame", "rto_valid", "rto_path*", "core_rst_n", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.025, 0.450]
 

@@ -14,12 +14,6 @@ CORE_ASPECT = 0.4
 CORE_MARGIN = 1.08
 SCAN_CHAINS = core_clk:0:1:2 rx_fclk:3
 
-# One clock gate for each core_clk enable of 16 flops or more. The MAC side (rx_clk) keeps its enable muxes, because
-# its trees are built around the matched capture and launch flops, and gates there put the event FIFO words over
-# 100 ps behind the rest of the side.
-CLOCK_GATE_MIN_FLOPS = 16
-CLOCK_GATE_UNGATED = rx_clk
-
 SIGNAL_LAYERS = M2-M5
 CLOCK_LAYERS = M4-M5
 PLACE_DENSITY = 0.65

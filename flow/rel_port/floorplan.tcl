@@ -49,9 +49,7 @@ set tx_record [bus_bits tx_record]
 set transmit [concat [lrange $tx_record 0 19] [bus_bits tx_fclk] [lrange $tx_record 20 39]]
 set receive_right [expr {$core_left + 0.83 * ($core_right - $core_left)}]
 set receive_x [place_row $receive south $core_left $receive_right]
-# The transmit row stops 1 um short of the east end, so that the last launch register still fits behind its pin beside
-# the end cap where the core is narrower and the pins closer.
-set transmit_x [place_row $transmit south $receive_right [expr {$core_right - 1.0}]]
+set transmit_x [place_row $transmit south $receive_right $core_right]
 
 # north: test, settings, look-up, counters and requests west of core_clk; returns east of it
 set west [ports {scan_en scan_mode scan_in scan_out cfg_reorder cfg_coalesce cfg_rto_shift cfg_rto_min cfg_restart
@@ -138,13 +136,6 @@ foreach bterm $rx_event x [concat [lrange $receive_x 0 35] [lrange $receive_x 37
   place_register $register $x [expr {$index % 2}]
   incr index
 }
-
-# The rx_fclk clock mux goes behind its pin, above the capture rows. Left free, the placer pulled it 33 um north
-# toward the core_clk pin once clock gates took most flops off core_clk, which cost the capture flops 38 ps of
-# insertion. It stays free of dont_touch, since the tree stage rewires its test input.
-set mux [$block findInst u_rx_clock_mux.u_mux]
-place_register $mux [lindex $receive_x 36] 2
-$mux setDoNotTouch 0
 
 # record launch registers in four rows behind theirs
 set index 0

@@ -24,24 +24,12 @@ if {[file exists $level_dir/cts_setup.tcl]} {
   source $level_dir/cts_setup.tcl
 }
 
-# With -clk_nets the tool builds a tree behind a clock gate only if its net is listed. It clusters the gates apart
-# from the registers, like macros, and clusters of eight gates within 20 um bring the gates' clock inputs within
-# 16 ps of each other at ss, against 53 ps with its defaults. A level without gates keeps the defaults for its macros.
-set gate_clusters {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-    set gate_clusters {-macro_clustering_size 8 -macro_clustering_max_diameter 20}
-  }
-}
-
 # clock trees; a second call in the same session stops in the tool's characterization (CTS-0065), so all nets go in one
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $clock_nets \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
-  {*}$gate_clusters \
   -apply_ndr none
 if {[file exists $level_dir/cts_post.tcl]} {
   source $level_dir/cts_post.tcl
@@ -71,15 +59,7 @@ check_placement -verbose
 estimate_parasitics -placement
 source flow/scripts/report.tcl
 report_stage 4_cts
-# latency and skew one corner at a time, since min and max over both would mix ff with ss
-set latency $build/4_cts.latency.txt
-close [open $latency w]
-foreach corner $corners {
-  set channel [open $latency a]
-  puts $channel "corner $corner"
-  close $channel
-  report_clock_latency -scenes $corner -digits 1 >> $latency
-  report_clock_skew -scenes $corner -digits 1 >> $latency
-}
+report_clock_latency -digits 1 > $build/4_cts.latency.txt
+report_clock_skew -digits 1 >> $build/4_cts.latency.txt
 
 write_db $build/4_cts.odb

@@ -4,7 +4,7 @@ source flow/scripts/load.tcl
 
 read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
-read_shift_constraints
+read_constraints $::env(SDC_SHIFT)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 read_spef $build/5_3_fill_ff.spef
 set block [ord::get_db_block]

@@ -70,14 +70,3 @@ proc read_constraints {sdc} {
   }
   source $::platform/setRC.tcl
 }
-
-# With scan_en held at 1 on its port, OpenSTA passes no clock edge through a clock gate and leaves the flops behind the
-# gates untimed in shift (4,205 on the partition), so where a level has gates the case moves to the scan flops' SE
-# pins, which holds the same chains.
-proc read_shift_constraints {} {
-  read_constraints $::env(SDC_SHIFT)
-  if {[llength [get_cells -quiet -filter "ref_name =~ ICG*"]]} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  }
-}

@@ -4,14 +4,13 @@ read_db $build/2_floorplan.odb
 read_constraints $::env(SDC_FUNC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# level's own regions, blockages and placement options
-set place_args {}
+# level's own regions and blockages
 if {[file exists $level_dir/place_setup.tcl]} {
   source $level_dir/place_setup.tcl
 }
 
 # global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$place_args
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # scan chains by location
 source flow/scripts/scan_stitch.tcl

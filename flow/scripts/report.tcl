@@ -1,5 +1,5 @@
 proc group_slack {group side} {
-  set ends [find_timing_paths -path_group [list $group] -path_delay $side -sort_by_slack -group_path_count 100000]
+  set ends [find_timing_paths -path_group $group -path_delay $side -sort_by_slack -group_path_count 100000]
   set worst 1e30
   set total 0.0
   foreach end $ends {
@@ -19,8 +19,6 @@ proc report_stage {stage} {
   puts $summary [format "%-12s %-6s %10s %12s %10s" group check wns_ps tns_ps endpoints]
   set groups {}
   foreach clock [all_clocks] { lappend groups [get_name $clock] }
-  # the max_delay bounds of the clock crossings form a group of their own
-  if {"path delay" in [sta::path_group_names]} { lappend groups {path delay} }
   foreach group $groups {
     foreach side {max min} {
       lassign [group_slack $group $side] worst total count
@@ -37,7 +35,7 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
 
   # cells by kind and flavor
-  set counts [dict create cells 0 flops 0 clock_gates 0 taps 0 buffers 0 LVT 0 SLVT 0 RVT 0]
+  set counts [dict create cells 0 flops 0 taps 0 buffers 0 LVT 0 SLVT 0 RVT 0]
   set area 0.0
   set macro_area 0.0
   foreach inst [$::block getInsts] {
@@ -51,7 +49,6 @@ proc report_stage {stage} {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[string match TAPCELL* $name]} { dict incr counts taps }
     if {[regexp {^(DFF|SDF)} $name]} { dict incr counts flops }
-    if {[string match ICG* $name]} { dict incr counts clock_gates }
     if {[regexp {^(BUF|HB)} $name]} { dict incr counts buffers }
     if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> tag]} { dict incr counts [dict get {L LVT SL SLVT R RVT} $tag] }
   }

@@ -84,25 +84,6 @@ proc chain_order_rows {flops} {
   return [concat [serpentine_columns $north 0] [serpentine_columns $south 1]]
 }
 
-# Flops behind one clock gate go in one run, and the runs follow the mean of their places in the location order. A
-# link between two gated trees carries the skew between them into shift hold, so this keeps such links to about one
-# a gate.
-proc gate_runs {ordered} {
-  set runs [dict create]
-  set index 0
-  foreach inst $ordered {
-    dict lappend runs [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
-    incr index
-  }
-  set keyed {}
-  dict for {net members} $runs {
-    set total 0
-    foreach member $members { incr total [lindex $member 0] }
-    lappend keyed [list [expr {double($total) / [llength $members]}] [lmap member $members { lindex $member 1 }]]
-  }
-  return [concat {*}[lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]]
-}
-
 # split by location, across the wider spread each time, into groups of at most limit
 proc bisect {items limit} {
   if {[llength $items] <= $limit} { return [list $items] }
@@ -183,7 +164,7 @@ foreach group $::env(SCAN_CHAINS) {
   foreach number $numbers {
     set members {}
     foreach item [lrange $keyed [expr {$stripe * $share}] [expr {($stripe + 1) * $share - 1}]] { lappend members [lindex $item 1] }
-    dict set chains $number [gate_runs [expr {$rows ? [chain_order_rows $members] : [chain_order $members]}]]
+    dict set chains $number [expr {$rows ? [chain_order_rows $members] : [chain_order $members]}]
     incr stripe
   }
 }
@@ -218,25 +199,8 @@ dict for {chain members} $chains {
 }
 close $record
 
-# Scan enable tree, the clock gates' test enables among its loads. A buffer that timing-driven placement put on scan_en
-# ahead of the gates goes once it drives nothing.
-set scan_enable [[$block findBTerm scan_en] getNet]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set test [$inst findITerm SE]
-  $test disconnect
-  lappend enables $test
-}
-fanout_tree $scan_enable $enables scan_en
-foreach iterm [$scan_enable getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-}
+# scan enable tree
+fanout_tree [[$block findBTerm scan_en] getNet] $enables scan_en
 
 foreach inst $untouchable {
   $inst setDoNotTouch 1

@@ -38,24 +38,6 @@ foreach name $synchronizers {
 }
 puts "scan swap: $swapped flops swapped, $kept synchronizer flops kept plain"
 
-# Synthesis ties each clock gate's SE low. It goes on scan_en, so that every gated flop shifts; the tie goes once it
-# drives nothing else.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set test [$inst findITerm SE]
-  set tie [$test getNet]
-  $test disconnect
-  $test connect $scan_enable
-  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && ![llength [$tie getBTerms]]} {
-    odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
-    odb::dbNet_destroy $tie
-  }
-  incr gates
-}
-puts "scan swap: $gates clock gates on scan_en"
-
 # the RTL ties this level's scan outputs low; free them for the chains while no optimizer holds the netlist
 foreach group $::env(SCAN_CHAINS) {
   foreach chain [lrange [split $group :] 1 end] {

@@ -2,7 +2,7 @@ source flow/scripts/load.tcl
 
 read_db $build/$::env(SHIFT_INPUT).odb
 set ::clock_tree_built 1
-read_shift_constraints
+read_constraints $::env(SDC_SHIFT)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer M5
 

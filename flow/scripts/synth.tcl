@@ -13,7 +13,7 @@ proc env_list {name} {
 }
 
 proc selected_names {file pattern} {
-  tee -q -o $file select -list {*}$pattern
+  tee -q -o $file select -list $pattern
   set names {}
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
@@ -86,34 +86,6 @@ opt_clean -purge
 yosys rename -wire
 opt -purge
 
-# clock gates, their SE tied low until the scan swap; registers on the clock nets that a level lists keep their
-# enable muxes
-set gates {}
-if {[llength [env_list CLOCK_GATE_MIN_FLOPS]]} {
-  foreach clock [env_list CLOCK_GATE_UNGATED] {
-    set registers [list w:$clock %co1:+\[C\] t:\$_*DFF* %i]
-    select -assert-min 1 {*}$registers
-    dffunmap -ce-only {*}$registers
-  }
-  clockgate -pos ICGx1_ASAP7_75t_$primary ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
-
-  # no synchronizer stage behind a gate
-  select -assert-none a:synchronizer %ci1:+\[C\] %ci1:+\[GCLK\] t:ICG* %i
-
-  # gates and their clocks by number
-  set index 0
-  foreach gate [selected_names $build/1_synth.list "$design/t:ICG*"] {
-    set clock [lindex [selected_names $build/1_synth.list [list $design/$gate %co1:+\[GCLK\] w:* %i]] 0]
-    yosys cd $design
-    yosys rename $gate clock_gate_$index
-    yosys rename $clock gated_clock_$index
-    yosys cd ..
-    lappend gates clock_gate_$index
-    incr index
-  }
-  file delete $build/1_synth.list
-}
-
 # flops: LVT, and no DFFHQx4
 dfflibmap -liberty $flop_library {*}$dont_use
 opt
@@ -158,8 +130,6 @@ set counts [open $build/1_synth.cells.txt w]
 set total [llength [selected_names $build/1_synth.list "$design/t:*"]]
 puts $counts "cells $total"
 puts $counts "flops [llength [selected_names $build/1_synth.list "$design/t:DFF*"]]"
-puts $counts "clock_gates [llength $gates]"
-puts $counts "gated_flops [llength [selected_names $build/1_synth.list [list $design/t:ICG* %co1:+\[GCLK\] %co1:+\[CLK\] t:DFF* %i]]]"
 foreach flavor $flavors {
   set count [llength [selected_names $build/1_synth.list "$design/t:*_ASAP7_75t_[string map {VT ""} $flavor]"]]
   puts $counts [format "%s %d %.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
