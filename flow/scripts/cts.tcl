@@ -47,7 +47,7 @@ set_wire_rc -clock -layer M5
 
 # electrical, setup and hold repair; hold binds at ff
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -repair_tns 100
 # 10 ps of hold margin, because the top's flat timing reads hold inside a block a few ps worse
 repair_timing -hold -hold_margin 10

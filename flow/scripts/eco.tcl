@@ -42,7 +42,7 @@ foreach name $shift_changed {
   }
   $inst setDoNotTouch 1
 }
-repair_design
+repair_electrical
 repair_timing -setup -repair_tns 100
 # Hold repair may buffer ahead of the shift pass's cells: at the top, held, they left the resizer a driver with no
 # loads that it could move (RSZ-3009), so a level can free them for this step. It adds cells only.

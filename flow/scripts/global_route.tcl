@@ -38,7 +38,7 @@ if {[info exists repair_after_route] && !$repair_after_route} {
   exit
 }
 estimate_parasitics -global_routing
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt {*}$congestion_args

@@ -17,7 +17,7 @@ source flow/scripts/scan_stitch.tcl
 
 # electrical and setup repair, then legalization
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
