@@ -40,3 +40,44 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI response is OKAY (0), as the register port of the interface specification states"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[24]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "only ID (0x4E52_0001) has bits above 23, and these four of its bits are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["te_retx_data[0]", "te_retx_data[1]", "te_retx_data[2]", "te_retx_data[3]", "te_retx_data[4]",
+  "te_retx_data[5]", "te_retx_data[6]", "te_retx_data[7]", "te_retx_data[8]", "te_retx_data[9]", "te_retx_data[10]",
+  "te_retx_data[11]", "te_retx_data[12]", "te_retx_data[13]", "te_retx_data[14]", "te_retx_data[15]",
+  "te_retx_data[16]", "te_retx_data[17]", "te_retx_data[18]", "te_retx_data[19]", "te_retx_data[20]",
+  "te_retx_data[21]", "te_retx_data[22]", "te_retx_data[23]", "te_retx_data[24]", "te_retx_data[25]",
+  "te_retx_data[26]"]
+reason = "reserved field of the retransmit request, 0 by the interface specification"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
+  "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable field lies above bit 23 (RESTART in RTO is the highest), so the top byte and its strobe are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["te_send_data[0]", "te_send_data[1]", "te_send_data[2]", "te_send_data[3]", "te_send_data[4]",
+  "te_send_data[5]", "te_send_data[6]", "te_send_data[7]", "te_send_data[8]", "te_send_data[9]", "te_send_data[10]",
+  "te_send_data[11]", "te_send_data[12]", "te_send_data[13]", "te_send_data[14]", "te_send_data[15]",
+  "te_send_data[16]", "te_send_data[17]", "te_send_data[18]"]
+reason = "reserved field of the send event, ignored by the interface specification"
