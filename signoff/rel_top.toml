@@ -81,3 +81,52 @@ names = ["te_send_data[0]", "te_send_data[1]", "te_send_data[2]", "te_send_data[
   "te_send_data[11]", "te_send_data[12]", "te_send_data[13]", "te_send_data[14]", "te_send_data[15]",
   "te_send_data[16]", "te_send_data[17]", "te_send_data[18]"]
 reason = "reserved field of the send event, ignored by the interface specification"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously and released through the core reset synchroniser beside the clock entry"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stage1", "u_axi_reset_sync.stage2", "u_axi_core_reset_sync.stage1", "u_axi_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously and released through a synchroniser on axi_clk for the register file and on core_clk for the divider"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["g_port[*].u_port.rx_rst_n"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously and taken straight to its partition, which releases it through a reset synchroniser on each of its clocks, which the partition's own entries verify"
+
+[[crossing]]
+scheme = "other"
+from = ["u_frame.g_port[*].rst_leaf_n"]
+to = ["g_port[*].u_port.core_rst_n"]
+modes = ["func"]
+reason = "synchronised core reset, which reaches the partition's MAC side only through its reset and open-flag synchronisers, which the partition's own entries verify"
+
+# partition outputs
+[[crossing]]
+scheme = "static"
+from = ["g_port[*].u_port.tx_record[1]", "g_port[*].u_port.tx_record[2]", "g_port[*].u_port.tx_record[3]"]
+to = ["tx_record*"]
+reason = "reserved record bits, tied to 0 inside the partition, so its view gives them no clock"
+
+# scan
+[[crossing]]
+scheme = "other"
+from = ["g_port[*].u_port.scan_out"]
+to = ["scan_out"]
+reason = "chain 3 of each partition ends on a MAC-side flop, and scan_out is read only in shift, when scan_mode clocks both sides on the test clock"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_port[*].u_port.scan_in"]
+reason = "chain 3 of each partition starts on a MAC-side flop through a scan mux that scan_en holds off outside shift, when scan_mode clocks both sides on the test clock"
