@@ -11,9 +11,14 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_clock -name rx_fclk -period 1600 [get_ports rx_fclk]
 set_clock_uncertainty -setup 40 [get_clocks rx_fclk]
 set_clock_uncertainty -hold 8 [get_clocks rx_fclk]
-create_generated_clock -name tx_fclk -source [get_ports rx_fclk] -divide_by 1 [get_ports tx_fclk]
-set_clock_uncertainty 8 [get_clocks tx_fclk]
-set_clock_uncertainty -from [get_clocks rx_fclk] -to [get_clocks tx_fclk] 8
+# The timing view leaves tx_fclk and its records unconstrained, so that it writes them as arcs from rx_fclk (tx_fclk
+# 231 ps at ss) and the top can generate the forwarded clock at its own pin; with the clock here the view related
+# tx_fclk to itself.
+if {![info exists ::timing_model_view]} {
+  create_generated_clock -name tx_fclk -source [get_ports rx_fclk] -divide_by 1 [get_ports tx_fclk]
+  set_clock_uncertainty 8 [get_clocks tx_fclk]
+  set_clock_uncertainty -from [get_clocks rx_fclk] -to [get_clocks tx_fclk] 8
+}
 
 # scan_mode is 0 in functional use, so the clock mux passes rx_fclk to the MAC side
 set_case_analysis 0 [get_ports scan_mode]
@@ -59,13 +64,17 @@ set_input_delay -clock rx_fclk -max 640 [get_ports rx_event*]
 set_input_delay -clock rx_fclk -min 90 [get_ports rx_event*]
 
 # MAC transmit, within 45 ps of tx_fclk at the pins
-set_output_delay -clock tx_fclk -max -45 [get_ports tx_record*]
-set_output_delay -clock tx_fclk -min 45 [get_ports tx_record*]
+if {![info exists ::timing_model_view]} {
+  set_output_delay -clock tx_fclk -max -45 [get_ports tx_record*]
+  set_output_delay -clock tx_fclk -min 45 [get_ports tx_record*]
+}
 
 # tx_record and tx_fclk leave on the same rx_fclk edge, so the window is checked on that edge and not on the next one.
 # The top-level testbench holds it: every change of a tx_record lies within 60 ps of a rising edge of its tx_fclk.
-set_multicycle_path -setup 0 -to [get_ports tx_record*]
-set_multicycle_path -hold -1 -to [get_ports tx_record*]
+if {![info exists ::timing_model_view]} {
+  set_multicycle_path -setup 0 -to [get_ports tx_record*]
+  set_multicycle_path -hold -1 -to [get_ports tx_record*]
+}
 
 # rx_fclk and core_clk are asynchronous. The FIFOs cross through Gray pointers and two-flop synchronizers, and their data is read only after
 # its pointer has crossed, so every crossing is bounded to one core_clk period and has no hold check.

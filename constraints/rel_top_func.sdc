@@ -25,15 +25,12 @@ set_clock_uncertainty -hold 8 [get_clocks {axi_clk axi_aclk}]
 # MAC clocks
 for {set port 0} {$port < 4} {incr port} {
   create_clock -name rx_fclk$port -period 1600 [get_ports rx_fclk$port]
-  # The partition's view times tx_fclk only against itself, with no arc from rx_fclk, so the forwarded clock is
-  # generated from rx_fclk on the partition's pin. Its latency inside the partition is therefore not counted.
-  create_generated_clock -name tx_fclk_partition$port -source [get_ports rx_fclk$port] -divide_by 1 \
-    [get_pins g_port[$port].u_port/tx_fclk]
-  # The view's arc from tx_fclk to itself would loop the search for the port's clock below, and starts no path.
-  set_disable_timing -from tx_fclk -to tx_fclk [get_cells g_port[$port].u_port]
-  # tx_fclk leaves with the records on the same edge, so their budgets count from the port.
-  create_generated_clock -name tx_fclk$port -source [get_pins g_port[$port].u_port/tx_fclk] \
-    -master_clock tx_fclk_partition$port -combinational [get_ports tx_fclk$port]
+  # tx_fclk is rx_fclk forwarded through the partition, whose view gives the delay as an arc from rx_fclk, and
+  # leaves with the records on the same edge
+  create_generated_clock -name tx_fclk$port -source [get_ports rx_fclk$port] -divide_by 1 [get_ports tx_fclk$port]
+  # The view also gives tx_fclk a falling-edge arc from rx_fclk, 796 ps ahead of the falling edge, which would put the
+  # forwarded clock's early edge 800 ps before its late one. The forwarded clock follows rx_fclk without inversion.
+  set_sense -type clock -positive -clocks [get_clocks rx_fclk$port] [get_pins g_port[$port].u_port/tx_fclk]
 }
 set_clock_uncertainty -setup 40 [get_clocks rx_fclk*]
 set_clock_uncertainty -hold 8 [get_clocks rx_fclk*]

@@ -15,12 +15,9 @@ for {set port 0} {$port < 4} {incr port} {
   # only at the rx_fclk pin. The clock is generated there from scan_clk, without the top's tree latency to the partition.
   create_generated_clock -name scan_rx_fclk$port -source [get_ports core_clk] -divide_by 1 \
     [get_pins g_port[$port].u_port/rx_fclk]
-  # tx_fclk leaves the same mux, and the view times it only against a clock on its own pin
-  create_generated_clock -name scan_tx_fclk$port -source [get_ports core_clk] -divide_by 1 \
-    [get_pins g_port[$port].u_port/tx_fclk]
 }
-set_clock_uncertainty -setup 25 [get_clocks {scan_rx_fclk* scan_tx_fclk*}]
-set_clock_uncertainty -hold 8 [get_clocks {scan_rx_fclk* scan_tx_fclk*}]
+set_clock_uncertainty -setup 25 [get_clocks scan_rx_fclk*]
+set_clock_uncertainty -hold 8 [get_clocks scan_rx_fclk*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
