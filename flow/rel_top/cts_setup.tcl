@@ -13,6 +13,13 @@ proc net_driver {net} {
   return NULL
 }
 
+# Synthesis gives one tie cell of each kind, whose nets spanned the strip (the reset synchronizers' SETN at 1.2 ns of
+# slew), so each load gets a tie cell of its own beside it
+foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation 1.0 [get_name [get_property $lib_cell library]]/$cell/$port
+}
+
 # The tree builder would put the SRAMs on the partitions' macro tree and clock them well before the top's
 # registers, so their clock pins leave the net here and join the register tree afterwards.
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}

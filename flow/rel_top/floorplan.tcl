@@ -25,6 +25,10 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
 proc place_macro_at {inst x y orientation} {
   place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
 }
@@ -70,40 +74,56 @@ if {$context_bottom - $partition_top < 2.0} {
   error "floorplan: [format %.2f [expr {$context_bottom - $partition_top}]] um between the partitions and the context RAMs"
 }
 
-# columns, west to east: register column, then per port the partition, its pin channel and its bank's bitmap RAM
-set register_column 20.52
+# Columns, west to east: the register column, then ports 0 and 1 with their bitmap RAMs back to back between them,
+# and ports 2 and 3 as their mirror image, partitions 1 and 2 abutting. The crossbars put about 1,400 nets across the
+# middle of the strip, so no SRAM stands there and the bank band keeps M2 and M4 as well as M6 for them. The
+# register column takes the rest of the length.
 set pin_channel 6.816
 set back_gap 1.088
-set pitch [expr {$partition_width + $pin_channel + $bitmap_width + $back_gap}]
-set first_partition [expr {$core_left + $register_column}]
-set last_bitmap_east [expr {$first_partition + 4 * $pitch - $back_gap}]
-if {$last_bitmap_east > $core_right} {
-  error "floorplan: the columns need [format %.3f $last_bitmap_east] um, the core ends at [format %.3f $core_right]"
+set jog_gap 10.8
+
+# the pin channels take what it costs to keep the partitions' origins on the grid
+set pair [expr {$partition_width + 2 * $pin_channel + 2 * $bitmap_width + $back_gap}]
+set pin_channel [expr {$pin_channel + ([snap_up $pair $x_grid] - $pair) / 2}]
+set pair [snap_up $pair $x_grid]
+set first_partition [expr {floor(($core_right - 2 * $pair - 2 * $partition_width) / $x_grid + 1e-9) * $x_grid}]
+set register_column [expr {$first_partition - $core_left}]
+if {$register_column < 20.0} {
+  error "floorplan: a register column of [format %.3f $register_column] um"
 }
+set partition_x [list $first_partition [expr {$first_partition + $pair}] \
+  [expr {$first_partition + $pair + $partition_width}] [expr {$first_partition + 2 * $pair + $partition_width}]]
 
 # partitions in port order at R0, MAC pins south
 for {set port 0} {$port < 4} {incr port} {
-  set x [expr {$first_partition + $port * $pitch}]
+  set x [lindex $partition_x $port]
   place_macro_at [dict get $macros partition $port] $x $partition_bottom R0
   dict set spans $port [list $x [expr {$x + $partition_width}]]
 }
 
-# bitmap RAMs stand east of their partition, pins west across the pin channel
-for {set bank 0} {$bank < 4} {incr bank} {
-  set x [expr {[lindex [dict get $spans $bank] 1] + $pin_channel}]
-  place_macro_at [dict get $macros bitmap $bank] $x $bitmap_bottom R0
+# bitmap RAMs beside their partition across the pin channel, pins facing it: east of ports 0 and 2, west of 1 and 3
+foreach {bank side} {0 east 1 west 2 east 3 west} {
+  lassign [dict get $spans $bank] west east
+  if {$side eq "east"} {
+    place_macro_at [dict get $macros bitmap $bank] [expr {$east + $pin_channel}] $bitmap_bottom R0
+  } else {
+    place_macro_at [dict get $macros bitmap $bank] [expr {$west - $pin_channel - $bitmap_width}] $bitmap_bottom MY
+  }
 }
 
-# Bank band: context RAM near the west end facing east, wheel RAMs back to back in the middle. The channel
-# runs below the context and wheel RAMs and the bitmap columns end below the band's top, so wires that pass
-# one column and the next context RAM change height in between: the context RAM stands clear of the column
-# to the west to leave room for those vertical tracks.
+# Bank band: the context RAM at the band's outer end, clear of the bitmap column by the jog gap, pins facing the
+# bank logic, and the wheel RAMs back to back over the partition's middle. The routing channel runs below the
+# context and wheel RAMs, and wires that pass a bitmap column and then a context RAM change height in the gap.
 set wheel_gap 1.08
-set jog_gap 10.8
 for {set bank 0} {$bank < 4} {incr bank} {
   lassign [dict get $spans $bank] west east
-  place_macro_at [dict get $macros context $bank] [snap [expr {$west + $jog_gap}] $x_grid] $context_bottom MY
-  set middle [expr {($west + $east + $pin_channel) / 2}]
+  if {$bank < 2} {
+    place_macro_at [dict get $macros context $bank] [snap [expr {$west + $jog_gap}] $x_grid] $context_bottom MY
+  } else {
+    set x [snap [expr {$east - $jog_gap - $context_width}] $x_grid]
+    place_macro_at [dict get $macros context $bank] $x $context_bottom R0
+  }
+  set middle [expr {($west + $east) / 2}]
   set x [snap [expr {$middle - $wheel_gap / 2 - $wheel_width}] 0.048]
   place_macro_at [dict get $macros wheel_even $bank] $x $wheel_bottom R0
   place_macro_at [dict get $macros wheel_odd $bank] [expr {$x + $wheel_width + $wheel_gap}] $wheel_bottom MY
@@ -184,7 +204,7 @@ foreach inst [$block getInsts] {
   }
 }
 set top_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - 4 * $partition_width * $partition_height}]
-puts [format "floorplan: partitions %.2f to %.2f um, bank band %.2f um, pitch %.3f um, pin channel %.3f um" \
-  $partition_bottom $partition_top [expr {$core_top - $partition_top}] $pitch $pin_channel]
+puts [format "floorplan: partitions %.2f to %.2f um, bank band %.2f um, pin channel %.3f um, register column %.3f um" \
+  $partition_bottom $partition_top [expr {$core_top - $partition_top}] $pin_channel $register_column]
 puts [format "floorplan: top cells %.0f um2, SRAMs %.0f um2, top area %.0f um2, utilization %.1f%%" \
   $cell_area $sram_area $top_area [expr {100 * ($cell_area + $sram_area) / $top_area}]]

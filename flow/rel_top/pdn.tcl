@@ -22,8 +22,14 @@ define_pdn_grid -name partitions -macro -cells rel_port
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # SRAMs stand upright, so their M4 supply stripes run east-west: M5 straps cross them and meet the top's M6
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} \
-  -halo {1.08 0.54 1.08 0.54}
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -halo {1.08 0.54 1.08 0.54}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 0.72
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# The wheel RAMs are half as wide, and with three straps each they dropped 27.7 mV (4.0%) at sign-off (run E2),
+# where the other RAMs stayed under 2%: their straps stand twice as close.
+define_pdn_grid -name wheels -macro -cells {fakeregfile_128x64} -halo {1.08 0.54 1.08 0.54}
+add_pdn_stripe -grid wheels -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.36
+add_pdn_connect -grid wheels -layers {M4 M5}
+add_pdn_connect -grid wheels -layers {M5 M6}
