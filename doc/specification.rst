@@ -605,27 +605,46 @@ and MY on the east edge.
      - width (um)
      - contents
    * - register column
-     - 20.52
-     - register file, counters, ``axi_clk`` divider and reset
-       synchronizers, with the register port and test pins on the west edge
-   * - partition N
-     - 134.352
-     - ``g_port[N].u_port``; bank N's band above it
-   * - pin channel N
-     - 6.816
-     - hold buffers and routes of the bitmap RAM's pins, up into the bank band
-   * - bitmap column N
-     - 16.72
-     - bank N's bitmap RAM at R0, pins west, from y = 2.16 to 86.16 um
-   * - back gap N
+     - 24.84
+     - register file, ``axi_clk`` divider and register-port reset
+       synchronizers (held there by a region), with the register port and
+       test pins on the west edge
+   * - partition 0
+     - 133.488
+     - ``g_port[0].u_port``; bank 0's band above it
+   * - pin channel, bitmap column 0
+     - 6.928, 16.72
+     - bank 0's bitmap RAM at R0, pins west
+   * - back gap
      - 1.088
-     - none (not after port 3)
+     - none
+   * - bitmap column 1, pin channel
+     - 16.72, 6.928
+     - bank 1's bitmap RAM at MY, pins east
+   * - partitions 1 and 2
+     - 2 x 133.488
+     - abutting; banks 1 and 2 above them
+   * - pin channel, bitmap column 2
+     - 6.928, 16.72
+     - bank 2's bitmap RAM at R0, pins west
+   * - back gap
+     - 1.088
+     - none
+   * - bitmap column 3, pin channel
+     - 16.72, 6.928
+     - bank 3's bitmap RAM at MY, pins east
+   * - partition 3
+     - 133.488
+     - ``g_port[3].u_port``; bank 3's band above it
 
-A port's columns repeat at a pitch of 158.976 um. In the bank band of bank N,
-the context RAM stands 10.8 um east of the partition's west edge at MY (pins
-east) with its top at 113.28 um, and the two wheel RAMs stand back to back at
-the middle of the band (even at R0, pins west; odd at MY, pins east) with
-their tops at 113.52 um. Every SRAM's pins thus face the bank logic.
+The east half mirrors the west half, so the middle of the strip, where the
+crossbars cross, holds no SRAM. Each bitmap RAM stands from y = 2.16 to
+86.16 um with its pins toward its own partition. In the bank band the context
+RAM stands at the band's outer end, 10.8 um inside the partition's edge,
+with its pins toward the bank logic (MY for banks 0 and 1, R0 for banks 2 and
+3) and its top at 113.28 um. The two wheel RAMs stand back to back over the
+partition's middle (even at R0, pins west; odd at MY, pins east) with their
+tops at 113.52 um.
 
 Sizes
 ~~~~~
@@ -640,33 +659,33 @@ above a partition, and the routing channel below it: 1.08 (margin) + 3.24
 (port band) + 55.08 (partition) + 11.88 (channel) + 42.0 (context RAM) + 0.66
 + 1.08 (margin) = 115.02 um. The SRAMs obstruct M1 to M4 and the partitions
 M1 to M5, so where a RAM stands over a partition only M6 and the channel
-cross it from west to east. The crossbars put about 1,300 nets across the
-middle of the strip, which a 3.24 um channel and M6 alone could not carry
-(runs T22 to T24 in the run records). The channel is also where the return
-registers stand beside the partitions' north pins. Wires that pass a bitmap
-column above 86.16 um and then a context RAM below 71.28 um change height in
-the 10.8 um between the two.
+cross it from west to east. The crossbars put about 1,400 nets across the
+middle of the strip. With a bitmap column and a context RAM there, M6 and the
+channel could not carry them (470 overflows after 50 rounds of global
+routing, and routes 1.45 times their span, run E2), which is why the middle
+now holds no SRAM and keeps M2, M4 and M6 over the whole bank band. The
+channel is also where the return registers stand beside the partitions'
+north pins. Wires that pass a bitmap column above 86.16 um and then a
+context RAM below 71.28 um change height in the 10.8 um between the two.
 
-The length follows from the partition row and the bitmap columns: 1.08 +
-20.52 + 4 x 158.976 - 1.088 + 0.224 + 1.08 = 657.72 um. The pitch is the
-partition (134.352 um), the pin channel, the bitmap RAM (16.72 um) and the
-back gap, rounded to 368 steps of the 0.432 um grid. The bitmap RAM has 267
-signal pins, of which about 175 lie beside the partition and must reach the
-bank band through the pin channel. After the 1.08 um keep-out the channel
-keeps 4.66 um of rows beside the partition, for the hold buffers of the RAM's
-138 inputs (about five each, near 60 um2), and its M3, M5 and M7 tracks
-with the M5 and M7 tracks over the RAM give about 800 vertical tracks for
-those routes. The register column is sized for the register file and the
-counters, about 750 um2 of cells at 35%.
+The length is the die's from the first synthesis (657.72 um). Two ports
+with their bitmap columns take 2 x 133.488 + 2 x 6.816 + 2 x 16.72 + 1.088 =
+181.648 um, rounded up to 421 steps of the 0.432 um grid (181.872 um), which
+widens each pin channel to 6.928 um. The register column takes the rest,
+24.84 um. The bitmap RAM has 267 signal pins, of which about 175 lie beside
+the partition and must reach the bank band through the pin channel. After the
+1.08 um keep-out the channel keeps about 4.8 um of rows beside the
+partition, for the hold buffers of the RAM's 138 inputs (about five each,
+near 60 um2), and its M3, M5 and M7 tracks with the M5 and M7 tracks over the
+RAM give about 800 vertical tracks for those routes.
 
 Utilization is the top's cells (taps included) and SRAMs over the top's core
-less the partitions and the plain channels between partitions. No gap between
-partitions is a plain channel, because every one holds a bitmap column: the
-pieces beside the RAM (6.816 um and 1.088 um) are the pin channel and the back
-gap, both within the 12 um limit. At the floorplan the top has 7,445 um2 of
-cells and 10,674 um2 of SRAMs over 73,987 - 29,600 = 44,386 um2, which is
-40.8%, below the 52% that the requirements set, because the routing channel
-takes 11.88 um of the strip's height (run T24).
+less the partitions and the plain channels between partitions. Partitions 1
+and 2 abut, and every other gap between partitions holds two bitmap columns,
+so there is no plain channel. At the floorplan the top has 7,445 um2 of cells
+and 10,674 um2 of SRAMs over 73,987 - 29,410 = 44,577 um2, which is 40.6%,
+below the 52% that the requirements set, because the routing channel takes
+11.88 um of the strip's height.
 
 Keep-outs and pins
 ~~~~~~~~~~~~~~~~~~
@@ -698,18 +717,22 @@ Power grid
 The top grid has M1 and M2 rails, M5 and M6 straps every 10.8 um and M7
 straps every 21.6 um, with the supply pins on M7. Over the partitions only M6
 and M7 run, and each partition's M5 straps join the M6 straps. The SRAMs'
-M4 supply stripes run east to west, so M5 straps every 2.88 um cross each
-SRAM and join its stripes to the top's M6 straps.
+M4 supply stripes run east to west, so M5 straps cross each SRAM and join its
+stripes to the top's M6 straps: every 2.88 um over the bitmap and context
+RAMs, and every 1.44 um over the wheel RAMs, which are half as wide and with
+three straps dropped 4.0% at sign-off (run E2).
 
 Placement
 ~~~~~~~~~
 
 Each bank's SRAMs are fixed in its own column and band, and their 826 signal
-pins draw most of the bank's logic above its partition. The top is placed
+pins draw most of the bank's logic above its partition. The banks are placed
 without fence regions. With them the placer either failed, or it held each
 bank in its band and so stretched the request crossbar from port 0 to bank 3
 beyond the cycle, which only the spare crossbar stage would absorb. The
-logic shared between banks, the send path and the
-retransmit arbiter go where their connections take them, and so do the
-register file and the counters, which leaves the register column mostly
-empty.
+logic shared between banks, the send path and the retransmit arbiter go where
+their connections take them. The register file's registers, the divider and
+the register-port reset synchronizers are members of an inclusive region over
+the register column, because spread along the strip their ``axi_clk`` tree
+took 320 ps after the divider (run E2). Before the clock tree, every tie-cell
+load gets a tie cell of its own beside it.

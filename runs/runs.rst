@@ -422,3 +422,24 @@ without taps.
      - 0
      - 9,128
      - ``top_route.rst``
+   * - E3
+     - ``rel_port``, PATHS 63, frozen RTL
+     - ECO, final database, GDS
+     - +4.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,145
+     - ``rel_port_freeze.rst``
+   * - T25
+     - ``rel_top``, mirrored floorplan, register column region, partition
+       view from a placement
+     - placement, global-route trial
+     - not comparable (trial view)
+     - ---
+     - ---
+     - 1,524 (trial)
+     - ---
+     - 8,155
+     - ``top_floorplan.rst``
