@@ -97,7 +97,7 @@ proc measure {} {
 
 # Trunks: a chain of buffers from the core_clk pin down into the channel above the partitions and along it to
 # a sink that must lead the top's registers, padded at the sink until it leads them by the latency behind it:
-# for a partition the midpoint of its Liberty clock tree path at the slow corner (156 ps), for the divider the
+# for a partition the midpoint of its Liberty clock tree path at the slow corner, for the divider the
 # measured delay to the register file's clock pins.
 proc build_trunk {sink name} {
   global root_x root_y channel_y spacing trunk_cells
@@ -150,7 +150,25 @@ proc mean_arrival {clock} {
   return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
 }
 
-set internal_latency 156.0
+# the midpoint of the partition's rising clock tree path in its slow view
+proc clock_tree_midpoint {liberty} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  if {$start < 0} { error "no core_clk pin in $liberty" }
+  set bounds {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;[^v]*values\("([0-9.]+)"} $kind]
+    if {![regexp -start $start $pattern $text -> value]} {
+      error "no $kind on core_clk in $liberty"
+    }
+    lappend bounds $value
+  }
+  return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
+}
+set internal_latency [clock_tree_midpoint [lindex $::env(BLOCK_LIBS_SS) 0]]
+puts [format "clock trunk: partition clock tree midpoint %.1f ps" $internal_latency]
 set partition_top_y [ord::dbu_to_microns [[[[lindex $partition_clock_pins 0] getInst] getBBox] yMax]]
 set channel_y [expr {$partition_top_y + 4.0}]
 lassign [center [[$block findBTerm core_clk] getBBox]] root_x root_y
