@@ -56,10 +56,12 @@ dict for {inst unit} $owner {
 }
 set bank_of [dict merge $reach $owner]
 
-# span of each bank: its partition and the pin channel to its bitmap RAM
+# span of each bank: its partition and the pin channel to its bitmap RAM, on whichever side the RAM stands
 for {set bank 0} {$bank < 4} {incr bank} {
-  set west [[[$block findInst "g_port\\\[$bank\\\].u_port"] getBBox] xMin]
-  set east [[[$block findInst "g_bank\\\[$bank\\\].u_bank.u_bitmap.u_ram"] getBBox] xMin]
+  set partition [[$block findInst "g_port\\\[$bank\\\].u_port"] getBBox]
+  set bitmap [[$block findInst "g_bank\\\[$bank\\\].u_bank.u_bitmap.u_ram"] getBBox]
+  set west [expr {min([$partition xMin], [$bitmap xMax])}]
+  set east [expr {max([$partition xMax], [$bitmap xMin])}]
   dict set spans $bank [list $west $east]
 }
 
