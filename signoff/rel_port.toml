@@ -90,7 +90,7 @@ reason = "record words are read on rx_fclk only where the synchronised write poi
 
 [[crossing]]
 scheme = "other"
-from = ["u_event_fifo.memory"]
+from = ["u_record_fifo.rd_binary[0]"]
 to = ["scan_out"]
 reason = "the last flop of the MAC-side chain drives scan_out, which the top reads only in shift, when both sides run on the test clock"
 

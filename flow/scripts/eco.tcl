@@ -42,7 +42,8 @@ foreach name $shift_changed {
   }
   $inst setDoNotTouch 1
 }
-repair_electrical
+# extracted slews after the ECO's own routing came up to 2.8 ps over the limit at FF (run E3), hence the margin
+repair_electrical -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100
 # Hold repair may buffer ahead of the shift pass's cells: at the top, held, they left the resizer a driver with no
 # loads that it could move (RSZ-3009), so a level can free them for this step. It adds cells only.

@@ -15,17 +15,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Each shift-mode hold miss gets buffers at its endpoint, one for every 8 ps short of a 1 ps margin. The resizer's own
+# Each shift-mode hold miss gets buffers at its endpoint, one for every 8 ps short of a 5 ps margin, since the
+# functional ECO's routing that follows took one of the partition's from +1 ps to -0.1 ps (run E3). The resizer's own
 # hold repair judged the misses with its new nets unextracted: it reported a synchronizer fixed that stayed at -5 ps.
 # The new cells are legalized and routed by the functional ECO that follows, which reads their names.
 remove_fillers
 set misses {}
-foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 1.0] {
+foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
   lappend misses [list [$end pin] [sta::time_sta_ui [$end slack]]]
 }
 foreach item $misses {
   lassign $item pin slack
-  set count [expr {min(3, int(ceil((1.0 - $slack) / 8.0)))}]
+  set count [expr {min(3, int(ceil((5.0 - $slack) / 8.0)))}]
   set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   for {set index 0} {$index < $count} {incr index} {

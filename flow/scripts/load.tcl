@@ -74,16 +74,16 @@ proc read_constraints {sdc} {
 # The resizer leaves alone every net that case analysis holds constant, which left the top's scan_en and scan_mode
 # nets spanning the strip from one buffer (4.1 ns of slew). A level names such ports with their functional values in
 # constant_ports, and the electrical repair runs with their case lifted.
-proc repair_electrical {} {
+proc repair_electrical {args} {
   global constant_ports
   if {![info exists constant_ports]} {
-    repair_design
+    repair_design {*}$args
     return
   }
   foreach {port value} $constant_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design
+  repair_design {*}$args
   foreach {port value} $constant_ports {
     set_case_analysis $value [get_ports $port]
   }
