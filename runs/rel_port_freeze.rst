@@ -48,37 +48,39 @@ Results
      - 57.2%
    * - cells after the ECO (taps included)
      - 26,645
-     - 26,602 (3,347 buffers, 7.0% SLVT)
+     - 26,609 (3,354 buffers, 7.0% SLVT)
    * - global-route overflow
      - 0
      - 0
    * - ``core_clk`` setup, final (ps)
      - +4.0
-     - +4.4
+     - +5.5
    * - ``core_clk`` hold, final, FF (ps)
      - not recorded
-     - +8.4
+     - +9.2
    * - ``rx_fclk`` insertion, SS / FF (ps)
      - 142.1 / 84.9
-     - 142.4 / 85.5
+     - 142.5 / 85.5
    * - lane skew, SS / FF (ps)
      - 12.4 / 11.0
-     - 9.5 / 9.7
+     - 9.6 / 9.6
    * - ``tx_record`` slack in the 45 ps window at the pins, SS (ps)
      - 5.7
-     - 8.0 (setup), 12.7 (hold)
+     - 8.6 (setup), 12.9 (hold)
    * - router and antenna violations
      - 0
      - 0
 
-The ECO added 62 hold buffers and one repair buffer. Its detailed route
-stopped on a scan flop's SE pin without access (DRT-1231,
+The first ECO added 62 hold buffers and one repair buffer. Its detailed
+route stopped on a scan flop's SE pin without access (DRT-1231,
 ``u_record_builder.late_psn[11]``) beside the old wiring, so the partition's
-ECO now routes every signal net again from the guides, as the top's does,
-and then ended with no violation.
-
-The final electrical report still lists 11 pins over the 320 ps slew limit
-by at most 2.8 ps (``_31811_/B``, 322.8 ps).
+ECO now routes every signal net again from the guides, as the top's does.
+That ECO ended with no router violation, but its sign-off run found 11 pins
+up to 2.8 ps over the 320 ps slew limit at FF (``_31811_/B``, 322.8 ps) and
+one shift hold path at -0.1 ps (``cfg_rto_min[4]``). The ECO's electrical
+repair now keeps a 5% slew and capacitance margin and the shift pass a 5 ps
+hold margin, and the second ECO (70 changed cells, the figures above) left
+no slew miss.
 
 The partition's ``core_clk`` latency report of this run mixes the corners
 (87.1 ps at FF to 211.4 ps at SS), so the skew inside the partition is taken

@@ -425,9 +425,9 @@ without taps.
    * - E3
      - ``rel_port``, PATHS 63, frozen RTL
      - ECO, final database, GDS
-     - +4.4
+     - +5.5
      - 0
-     - +8.4
+     - +9.2
      - 0
      - 0
      - 4,145
