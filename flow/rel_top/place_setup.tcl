@@ -28,17 +28,44 @@ puts "register column: $members cells, x up to [format %.2f [ord::dbu_to_microns
 # strip in the time that the core_clk tree does.
 set pin [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-set divider [odb::dbRegion_create $block divider]
-$divider setRegionType INCLUSIVE
-odb::dbBox_create $divider [expr {$pin_x - [ord::microns_to_dbu 8]}] [expr {[$core yMax] - [ord::microns_to_dbu 8]}] \
-  [expr {$pin_x + [ord::microns_to_dbu 8]}] [$core yMax]
-set group [odb::dbGroup_create $divider divider]
+# The four cells are too few for a placement region of their own (the placer diverged, GPL-0304), so they are fixed
+# side by side on the row below the pin, clear of its taps.
+set row_found NULL
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $pin_x || [$box xMax] < $pin_x} continue
+  if {$row_found eq "NULL" || [$box yMin] > [[$row_found getBBox] yMin]} { set row_found $row }
+}
+if {$row_found eq "NULL"} { error "divider: no row below the core_clk pin" }
+set row_box [$row_found getBBox]
+set site_width [[$row_found getSite] getWidth]
+set x [expr {[$row_box xMin] + (($pin_x - [ord::microns_to_dbu 3] - [$row_box xMin]) / $site_width) * $site_width}]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == [$row_box yMin]} { lappend taken [list [$box xMin] [$box xMax]] }
+}
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match u_clock_div.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
+  if {![string match u_clock_div.* [$inst getName]]} continue
+  set width [[$inst getMaster] getWidth]
+  set clear 0
+  while {!$clear} {
+    set clear 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set x [expr {[$row_box xMin] + (([lindex $span 1] - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set clear 0
+      }
+    }
   }
+  $inst setOrient [$row_found getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  lappend taken [list $x [expr {$x + $width}]]
+  set x [expr {$x + $width + 2 * $site_width}]
+  incr members
 }
 if {$members < 4} { error "divider: only $members cells found" }
 puts "divider: $members cells beside core_clk at x = [format %.2f [ord::dbu_to_microns $pin_x]] um"
