@@ -13,11 +13,6 @@ proc net_driver {net} {
   return NULL
 }
 
-# the divider's cells, fixed beside the core_clk pin for placement, may be resized and legalized from here on
-foreach inst [$block getInsts] {
-  if {[string match u_clock_div.* [$inst getName]]} { $inst setPlacementStatus PLACED }
-}
-
 # Synthesis gives one tie cell of each kind, whose nets spanned the strip (the reset synchronizers' SETN at 1.2 ns of
 # slew), so each load gets a tie cell of its own beside it
 foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {

@@ -157,17 +157,11 @@ for {set port 0} {$port < 4} {incr port} {
     -pin_names [get_ports [list rx_event${port}* rx_fclk$port rx_rst_n$port tx_record${port}* tx_fclk$port]]
 }
 
-# transport pins on the north edge, over banks 1 and 2
+# transport and core clock on the north edge, over banks 1 and 2
 set transport_west [expr {([lindex [dict get $spans 1] 0] + [lindex [dict get $spans 1] 1]) / 2}]
 set transport_east [expr {([lindex [dict get $spans 2] 0] + [lindex [dict get $spans 2] 1]) / 2}]
 set_io_pin_constraint -region top:[format %.3f $transport_west]-[format %.3f $transport_east] \
-  -pin_names [get_ports {core_rst_n te_*}]
-
-# core_clk at the middle of the strip, over the abutting partitions 1 and 2, where no SRAM stands: the trunks to the
-# four partitions are then alike, and the divider beside the pin has room
-set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set middle_x [expr {0.012 + round((($core_left + $core_right) / 2 - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name core_clk -layer M5 -location [list $middle_x $die_top] -pin_size {0.024 0.240} -force_to_die_boundary
+  -pin_names [get_ports {core_clk core_rst_n te_*}]
 
 # register port and test on the west end
 set_io_pin_constraint -region left:* -pin_names [get_ports {axi_* scan_*}]
