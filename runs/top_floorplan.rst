@@ -82,3 +82,54 @@ where the crossbars pass below the RAMs and over them on M6. Nothing of it
 lies at the middle of the strip. T25's timing is not comparable with the
 other runs, because its partition view came from a placement with ideal
 clocks.
+
+Placement and tree of the second floorplan
+------------------------------------------
+
+Run T26 placed the top on the new floorplan with the E3 partition's first
+views: ``core_clk`` -48.0 ps (TNS -4,056 ps) and ``axi_clk`` +1.4 ps at
+placement with ideal clocks, against T24's -32.1 ps (TNS -562 ps). The tree
+and repair then took 10 minutes, against 80 in E2, since the flow no longer
+repairs the scan ports' functional setup (see below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after the tree (SS setup, FF hold)
+     - T26
+   * - ``core_clk`` setup
+     - -65.2 ps (TNS -17,360 ps)
+   * - ``core_clk`` hold
+     - -59.9 ps
+   * - ``axi_clk`` setup and hold
+     - -168.0 ps and -266.0 ps
+   * - partitions' clock pins against their target
+     - 264.0 to 277.0 ps against 274.9 ps
+   * - divider's clock pin against its target
+     - 298.5 ps against 98.3 ps
+   * - top registers, register file (mean arrival)
+     - 433.3 ps, 633.5 ps
+
+The register file is still clocked 200 ps after the core registers. Held in
+the register column, its ``axi_clk`` tree spans only 53 um, yet takes 335 ps
+from the divider's clock pin to the register file's flops through the
+divider, its inverter, the clock mux and four tree levels, while the trunk
+from the ``core_clk`` pin to the divider at the west end already takes
+298.5 ps.
+
+Run T27 put the ``core_clk`` pin at the middle of the strip and fixed the
+divider's four cells on the row below it, so that the divider's clock would
+come early and ``axi_clk`` would cross the strip in the time that
+``core_clk`` does. It placed with ``core_clk`` at -50.2 ps (TNS -1,813 ps)
+and ``axi_clk`` at -21.3 ps. Its tree stage stopped: the tree builder found
+one sink on ``axi_clk`` (CTS-0041) and built no tree for it, and after the
+trunks no register was clocked by ``axi_clk``. The same steps without the
+tree builder, on T27's placement, leave the 79 registers on ``axi_clk``, so
+the cause lies in the tree builder's view of the generated clock and is not
+yet found. The flow is back to T26's placement of the pin and divider.
+
+The flow also no longer repairs the functional setup of the ``scan_in`` and
+``scan_out`` ports (``flow/rel_top/repair_setup.tcl``). Their locked budgets
+of 410 ps at the west pins, counted from the clock at the registers, leave
+the wire to partitions 2 and 3 less time than it needs; in E2 repair after
+the tree spent its passes on them. Sign-off still times them.
