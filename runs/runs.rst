@@ -443,3 +443,24 @@ without taps.
      - ---
      - 8,155
      - ``top_floorplan.rst``
+   * - T26
+     - ``rel_top``, T25's floorplan with E3's views
+     - clock tree and repair
+     - -65.2
+     - -17,360
+     - -59.9 (``axi_clk`` -266.0)
+     - ---
+     - ---
+     - not recorded
+     - ``top_floorplan.rst``
+   * - T27
+     - ``rel_top``, T26 with the ``core_clk`` pin and the divider at the
+       middle
+     - placement; the tree stage stopped
+     - -50.2
+     - -1,813
+     - -3.6
+     - ---
+     - ---
+     - not recorded
+     - ``top_floorplan.rst``
