@@ -101,3 +101,14 @@ clock sense on the partition's pin keeps out the view's falling-edge arc,
 which would put the clock's early edge 800 ps ahead. On a small wrapper
 around the E1 view written this way, the window at the pins held with
 36.5 ps of setup and 81.8 ps of hold slack.
+
+Sign-off
+--------
+
+``signoff run signoff/rel_port.toml --record`` on E3 after its second ECO
+ended in SIGNOFF PASS, with 26 checks passed and none on the pending list:
+worst setup +0.9 ps and worst hold +2.8 ps over both modes and the three
+corners, 10.79 mW at the typical corner, and the rtl check, which had failed
+on E1, passing. Its figures are in ``runs/signoff.csv``. The scan shift of
+the final database passes (4 chains, 5,641 flops), and the four-state
+simulation passes with none of the 36 control outputs unknown.
