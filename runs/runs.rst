@@ -464,3 +464,13 @@ without taps.
      - ---
      - not recorded
      - ``top_floorplan.rst``
+   * - T28
+     - ``rel_top``, T26's floorplan with E3's final views
+     - clock tree and repair; global route started
+     - -77.0
+     - -21,965
+     - -63.5 (``axi_clk`` -266.6)
+     - ---
+     - ---
+     - not recorded
+     - ``top_floorplan.rst``

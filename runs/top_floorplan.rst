@@ -133,3 +133,10 @@ The flow also no longer repairs the functional setup of the ``scan_in`` and
 of 410 ps at the west pins, counted from the clock at the registers, leave
 the wire to partitions 2 and 3 less time than it needs; in E2 repair after
 the tree spent its passes on them. Sign-off still times them.
+
+Run T28 repeats T26 with the partition's final views (after its second ECO):
+``core_clk`` -55.6 ps (TNS -6,234 ps) at placement, and after the tree
+-77.0 ps (TNS -21,965 ps) with hold -63.5 ps; ``axi_clk`` -201.9 ps setup and
+-266.6 ps hold, the register file again 207 ps after the core registers
+(633.0 against 426.3 ps). Its global route was started and not finished in
+this pass, so no routed figure of the second floorplan exists yet.
