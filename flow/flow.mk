@@ -63,7 +63,7 @@ route: $(BUILD_DIR)/5_2_route.odb
 fill: $(BUILD_DIR)/5_3_fill.odb
 eco: $(BUILD_DIR)/6_final.odb
 # the MAC-side figures are the partition's; the top's come from flat timing
-final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.slack.txt \
+final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.slack.txt $(BUILD_DIR)/6_final.corner_ss.txt $(BUILD_DIR)/6_final.corner_ff.txt \
   $(if $(filter rel_port,$(LEVEL)),$(BUILD_DIR)/6_final.mac_ss.txt $(BUILD_DIR)/6_final.mac_ff.txt)
 abstract: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/$(LEVEL)_ff.lib $(BUILD_DIR)/$(LEVEL)_tt.lib
 
@@ -151,10 +151,17 @@ $(BUILD_DIR)/%_ff.spef: $(BUILD_DIR)/%.odb $(SCRIPTS)/extract.tcl
 # database and its netlist
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef FORCE
 	$(call stamp,$(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef $(SCRIPTS)/load.tcl \
-	  $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/eco.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/eco_setup.tcl) $(SDC_FUNC) $(SDC_SHIFT),openroad -version)
+	  $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/eco.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/eco_setup.tcl) \
+	  $(ECO_HOLD_FILES) $(SDC_FUNC) $(SDC_SHIFT),openroad -version)
+
+# A level with eco_hold_setup.tcl gets hold repair of the paths that it names one corner a session, fast corner
+# first, between the shift pass and the functional ECO (flow/scripts/eco_hold.tcl).
+ECO_HOLD_FILES := $(if $(wildcard $(LEVEL_DIR)/eco_hold_setup.tcl),$(LEVEL_DIR)/eco_hold_setup.tcl $(SCRIPTS)/eco_hold.tcl)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/eco.stamp
 	$(call run,6_1_shift,$(OPENROAD) $(SCRIPTS)/eco_shift.tcl)
+	$(if $(ECO_HOLD_FILES),$(call run,6_1_hold_ff,ECO_HOLD_CORNER=ff $(OPENROAD) $(SCRIPTS)/eco_hold.tcl))
+	$(if $(ECO_HOLD_FILES),$(call run,6_1_hold_ss,ECO_HOLD_CORNER=ss $(OPENROAD) $(SCRIPTS)/eco_hold.tcl))
 	$(call run,6_eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
 
 # GDS: the final DEF with the platform's cell layouts, merged by KLayout
@@ -170,6 +177,10 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
 $(BUILD_DIR)/6_final.slack.txt: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_ss.spef $(BUILD_DIR)/6_final_ff.spef \
   $(SCRIPTS)/final_report.tcl $(SCRIPTS)/report.tcl
 	$(call run,6_report,$(OPENROAD) $(SCRIPTS)/final_report.tcl)
+
+# slack by clock with one corner loaded, as sign-off times it (flow/scripts/corner_report.tcl)
+$(BUILD_DIR)/6_final.corner_%.txt: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef $(SCRIPTS)/corner_report.tcl $(SCRIPTS)/report.tcl
+	$(call run,6_corner_$*,REPORT_CORNER=$* $(OPENROAD) $(SCRIPTS)/corner_report.tcl)
 
 $(BUILD_DIR)/6_final.mac_%.txt: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef scripts/mac_timing.tcl
 	$(call run,6_mac_$*,DATABASE=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/6_final_$*.spef CORNERS=$* REPORT=$@ \

@@ -10,3 +10,10 @@ set eco_route_args {-allow_congestion -congestion_iterations 10}
 # The first ECO's 9,859 new and resized cells left a flop's D pin without access beside the old wiring (DRT-1231,
 # bank_ret_window[435]), so the top's detailed routing starts again from the guides.
 set eco_route_all 1
+
+# The divided clock's hold is repaired one corner a session before this step (flow/scripts/eco_hold.tcl), since
+# with both corners loaded its latency mixes them (the fast corner read axi_clk's hold 197 ps worse than it is at
+# the tree stage of run T28). Here, where both corners are loaded, its hold is left out so that the hold repair
+# does not buffer against that error; sign-off times these paths one corner at a time.
+set_false_path -hold -from [get_clocks {axi_clk axi_aclk}]
+set_false_path -hold -to [get_clocks {axi_clk axi_aclk}]
