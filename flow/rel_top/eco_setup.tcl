@@ -2,6 +2,10 @@
 # flow/scripts/eco.tcl).
 set free_shift_cells 1
 
+# The electrical repair may buffer and resize the shift pass's cells too: held, a hold buffer of the shift pass as a
+# load stopped it on T28 (RSZ-3006), since the net that it had to buffer could not be split ahead of that load.
+set free_shift_cells_electrical 1
+
 # The saved guides hold the first route's 470 overflows (run G2), which an incremental route cannot clear: with
 # the tool's default it kept maze-routing the changed nets for over 35 minutes. Ten rounds, and the overflow left
 # to detailed routing, as in the first route.

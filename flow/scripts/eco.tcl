@@ -40,10 +40,18 @@ foreach name $shift_changed {
     $iterm disconnect
     $iterm connect $net
   }
-  $inst setDoNotTouch 1
+  if {![info exists free_shift_cells_electrical] || !$free_shift_cells_electrical} { $inst setDoNotTouch 1 }
 }
 # extracted slews after the ECO's own routing came up to 2.8 ps over the limit at FF (run E3), hence the margin
 repair_electrical -slew_margin 5 -cap_margin 5
+# A level may leave the shift pass's cells free for the electrical repair (free_shift_cells_electrical): at the top,
+# held, one of them as a load stopped it (RSZ-3006 on a net that it had to buffer). They are held from here on.
+if {[info exists free_shift_cells_electrical] && $free_shift_cells_electrical} {
+  foreach name $shift_changed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+  }
+}
 repair_timing -setup -repair_tns 100
 # Hold repair may buffer ahead of the shift pass's cells: at the top, held, they left the resizer a driver with no
 # loads that it could move (RSZ-3009), so a level can free them for this step. It adds cells only.

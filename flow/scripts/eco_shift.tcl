@@ -27,7 +27,21 @@ foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 
 foreach item $misses {
   lassign $item pin slack
   set count [expr {min(3, int(ceil((5.0 - $slack) / 8.0)))}]
-  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  # An output port's buffers go beside its pin, and legalization takes them into the core. A net that the level
+  # holds (the top's MAC port nets, whose window the tree stage matched) gets none, and the miss stays for sign-off.
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL"} {
+    set bterm [$block findBTerm [get_full_name $pin]]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+  } else {
+    set net [[$inst findITerm [get_name [$pin port]]] getNet]
+    set box [$inst getBBox]
+  }
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    puts [format "%s %.1f ps, held net %s, no buffers" [get_full_name $pin] $slack [$net getName]]
+    continue
+  }
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -location $location \
