@@ -140,3 +140,138 @@ Run T28 repeats T26 with the partition's final views (after its second ECO):
 -266.6 ps hold, the register file again 207 ps after the core registers
 (633.0 against 426.3 ps). Its global route was started and not finished in
 this pass, so no routed figure of the second floorplan exists yet.
+
+The divided clock with both corners loaded
+------------------------------------------
+
+The flow's stages load the slow and the fast corner in one session. With
+both loaded, OpenSTA gives ``axi_clk`` and ``axi_aclk``, which are generated
+behind the divider, the latency of the other corner up to the divider: the
+fast corner's hold check takes the slow corner's late clock at the register
+file, and the slow corner's setup check takes the fast corner's early one.
+Sign-off loads one corner at a time. On T28's tree database (a probe
+session, not a committed stage) the two readings were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - both corners loaded (ps)
+     - one corner loaded (ps)
+   * - ``axi_clk`` setup at SS
+     - -201.9
+     - +35.9
+   * - ``axi_clk`` hold at FF
+     - -276.6
+     - -79.5
+   * - ``axi_clk`` hold at SS
+     - -186.1
+     - -84.4
+   * - ``axi_aclk`` hold at FF
+     - -186.2
+     - +110.7
+   * - ``core_clk`` hold at SS
+     - -63.5
+     - -63.5
+
+So the register file's setup is met at the tree stage, and its hold misses
+are about 80 ps on 31 endpoints (``scan_in[19]`` into
+``u_regfile.restart[0]``, and the core registers read into
+``axi_rdata``), not 277 ps. The tree stage's hold repair had already buffered
+these paths against the larger figure where the slow corner's setup let it.
+With one corner loaded the register file is clocked at 613 ps at SS against
+the core registers' 362 to 470 ps, and at 372 ps at FF against about 213 ps:
+the divider's own delay (clock to output, inverter and mux, 215 ps at SS)
+comes on top of its trunk, whatever the trunk's length.
+
+The ECO now repairs those paths' hold one corner a session
+(``flow/scripts/eco_hold.tcl``, fast corner first, then slow), before the
+functional ECO, which leaves them out of its own two-corner hold repair
+(``flow/rel_top/eco_setup.tcl``). On E2's final database the fast-corner
+session found 16 endpoints down to -115.2 ps and mended them with 144
+buffers, after which the slow-corner session found none; E2's slow corner
+alone read -106.3 ps before it. ``core_clk``'s -63.5 ps at SS is the
+divider's register into the next flop's scan input: the path starts on the
+clock net, which the resizer leaves alone, so that pin gets buffers of its
+own in the same step. The final reports now include each corner alone
+(``6_final.corner_ss.txt``, ``6_final.corner_ff.txt``).
+
+Routing of the second floorplan (run T28)
+-----------------------------------------
+
+Global routing of T28 kept the router's 50 rounds and took 1 hour 39
+minutes. It ended at 1,089 overflows, against E2's 470:
+
+.. code-block:: text
+
+   M2   634380  243392  38.37%  4 / 0 / 85
+   M4   963224  428811  44.52%  5 / 0 / 237
+   M6  1164867  383630  32.93%  4 / 0 / 750
+   M7  1499950  160062  10.67%  1 / 2 / 11
+   Total 6535277 1804979 27.62%  15 / 3 / 1089
+   Total wirelength: 1219244 um
+
+So the ten-round trial's gain (1,524 against 2,067) did not carry over to
+the full route. On the global route's parasitics ``core_clk`` read -638.7 ps
+at SS (TNS -254,362 ps), worst from the register file's ``coalesce[2]`` to
+``cfg_coalesce[14]``, a net whose detoured wire read 1.49 ns of slew.
+Detailed routing (fourteen threads, 22.6 minutes) ended with 0 violations
+and 0 antenna violations.
+
+The routed clock tree is far slower than the tree stage's estimate. With the
+fast corner alone on the filled database (a probe session), the core
+registers of bank 0 were clocked at 427 to 490 ps, against about 213 ps at
+the tree stage, while the partitions' trunks, which are short, still
+reached their pins at about 133 ps. The tree's upper nets were routed at two
+to four times their span, up through M6 and M7 around the congested layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pin span (um)
+     - routed (um)
+   * - ``clknet_0_core_clk``
+     - 70.2
+     - 110.8
+   * - ``clknet_1_0_0_core_clk``
+     - 45.9
+     - 194.8
+   * - ``clknet_1_0_1_core_clk``
+     - 45.8
+     - 99.5
+   * - ``clknet_3_1_0_core_clk``
+     - 47.4
+     - 204.6
+   * - ``clknet_3_1_1_core_clk``
+     - 58.8
+     - 147.0
+   * - ``clknet_leaf_228_core_clk``
+     - 29.8
+     - 39.4
+
+This lateness is what shift-mode hold meets first. The ECO's shift pass
+reads at most 1,000 endpoints under its 5 ps margin, and found that many:
+185 below -100 ps, 119 between -100 and -50 ps and 246 between -50 and
+-20 ps, 152 of them on the held MAC port nets. The worst are the banks'
+registers that take the partitions' request fields (``s0_psn``, -134.4 ps at
+FF from partition 2's ``req_psn[15]``), the partitions' scan outputs (-190.9
+ps at ``scan_out[3]``) and the MAC records (-304.4 ps at
+``tx_record3[23]``), launched at the partition pins against the core
+registers' late clock. The pass gives an endpoint three buffers at most, and
+the MAC port nets none, since they are held to their window, so most of
+these misses stay for sign-off. The cure lies in the clock's routing: the
+tree's nets need their resources before the signal nets take them (a
+non-default rule, or routing the clock nets first on the less used M5 and
+M7), and that changes the global route, so it waits for the next layout.
+
+The shift pass first stopped on an output port (no cell to place buffers
+beside) and then on a held MAC port net; it now places an output port's
+buffers beside its pin and leaves held nets alone. The functional ECO first
+stopped in its electrical repair (RSZ-3006), since a held shift-pass buffer
+was a load of a net that it had to buffer; at the top those cells are held
+only after the electrical repair.
+
+The fast-corner hold session of the divided clock found 17 endpoints down
+to -49.1 ps and mended them with 298 buffers; the slow-corner session then
+found none.
