@@ -466,11 +466,21 @@ without taps.
      - ``top_floorplan.rst``
    * - T28
      - ``rel_top``, T26's floorplan with E3's final views
-     - clock tree and repair; global route started
+     - clock tree and repair (both corners in one session)
      - -77.0
      - -21,965
      - -63.5 (``axi_clk`` -266.6)
      - ---
      - ---
      - not recorded
+     - ``top_floorplan.rst``
+   * - T28
+     - ``rel_top``, routed and filled, before the ECO; each corner alone
+     - global route, detailed route, fill
+     - -451.2
+     - -269,160
+     - -134.4 (``axi_clk`` -58.9)
+     - 1,089
+     - 0
+     - 8,471 (at global route)
      - ``top_floorplan.rst``

@@ -275,3 +275,40 @@ only after the electrical repair.
 The fast-corner hold session of the divided clock found 17 endpoints down
 to -49.1 ps and mended them with 298 buffers; the slow-corner session then
 found none.
+
+Routed and extracted timing of T28, before the ECO, read with one corner
+loaded at a time (a probe on ``5_3_fill.odb`` with the same script as the
+final per-corner report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+   * - ``core_clk``
+     - -451.2 (TNS -269,160)
+     - -123.5
+     - -156.2
+     - -134.4
+   * - ``axi_clk``
+     - -347.8
+     - -18.0
+     - -55.1
+     - -58.9
+   * - ``axi_aclk``
+     - +314.6
+     - +226.8
+     - +584.4
+     - +115.4
+
+E2's extracted figures before its ECO (run R2 in ``top_route.rst``) were
+-551.4 ps setup at SS and -178.7 ps hold at FF on ``core_clk``.
+T28's worst setup path runs from ``cfg_tick[54]`` to bank 3's wheel
+(``tick_due``): its launch clock comes at 611.8 ps, its capture at 529.6 ps,
+and one buffer's wire across the strip takes 370 ps. The functional ECO began
+at -633.0 ps (TNS -247,147 ps over 2,113 endpoints) with both corners loaded,
+which for ``axi_clk`` mixes them, ended its setup repair at -363.8 ps, and
+mended hold on 824 endpoints with 2,277 buffers, against E2's 5,703.
