@@ -199,6 +199,15 @@ own in the same step. The final reports now include each corner alone
 Routing of the second floorplan (run T28)
 -----------------------------------------
 
+.. image:: rel_top_t28_routed.png
+   :width: 100%
+
+T28 routed and filled, before the ECO, with M4 in red, M5 in violet, M6 in
+amber and M7 in cyan, drawn by ``scripts/routed_image.py`` from a GDS
+streamed from ``5_3_fill.odb`` by the flow's ``flow/scripts/gds.py`` for this
+picture alone. The crossbars' wiring fills M7 over partitions 1 and 2 in the
+middle of the strip and M6 along most of its length.
+
 Global routing of T28 kept the router's 50 rounds and took 1 hour 39
 minutes. It ended at 1,089 overflows, against E2's 470:
 
