@@ -329,14 +329,15 @@ The top's ECO routes every signal net again from its guides
 (``eco_route_all``, set after E2's DRT-1231), on an incremental global route
 of ten rounds over the first route's guides. On T28 this route started from
 37,567 violations and came down slowly: 7,618 after the first pass, 1,932
-after the fourth, 1,463 after the eleventh, with the later passes taking
-more than ten minutes each at fourteen threads. The first detailed route of
+after the fourth, 1,463 after the eleventh and 1,065 after the twelfth,
+with the later passes taking 15 to 20 minutes each at fourteen threads. The first detailed route of
 the same floorplan had reached 0 in 22.6 minutes. The ECO had added 2,277
 hold buffers, 395 electrical-repair buffers and 83 clones and resized 2,888
 cells, on top of the shift pass's and the divided clock's 2,317 new and
-changed cells, legalized into the already crowded rows. The session ended
-with this route still running, so T28 has no final database, GDS or sign-off
-run. The ECO's load follows mostly from the routed clock tree's lateness
+changed cells, legalized into the already crowded rows. It was stopped at
+1,026 violations, 70% through its thirteenth pass, after 2 hours in the ECO,
+when it could no longer end within the session, so T28 has no final
+database, GDS or sign-off run. The ECO's load follows mostly from the routed clock tree's lateness
 (the shift-mode and ``core_clk`` hold misses above), so the next layout
 answers the clock's routing first; routing again only the nets that the ECO
 touched, with their neighbours where DRT-1231 appears, would also keep the
