@@ -484,3 +484,14 @@ without taps.
      - 0
      - 8,471 (at global route)
      - ``top_floorplan.rst``
+   * - T28
+     - ``rel_top``, ECO on the routed database
+     - repair done (-363.8 ps with both corners loaded, 2,277 hold
+       buffers); its detailed route stopped at 1,026 violations
+     - ---
+     - ---
+     - ---
+     - ---
+     - 1,026 (stopped)
+     - not recorded
+     - ``top_floorplan.rst``
