@@ -336,7 +336,7 @@ hold buffers, 395 electrical-repair buffers and 83 clones and resized 2,888
 cells, on top of the shift pass's and the divided clock's 2,317 new and
 changed cells, legalized into the already crowded rows. It was stopped at
 1,026 violations, 70% through its thirteenth pass, after 2 hours in the ECO,
-when it could no longer end within the session, so T28 has no final
+when it could no longer end in the time left for this pass, so T28 has no final
 database, GDS or sign-off run. The ECO's load follows mostly from the routed clock tree's lateness
 (the shift-mode and ``core_clk`` hold misses above), so the next layout
 answers the clock's routing first; routing again only the nets that the ECO
