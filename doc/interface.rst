@@ -219,15 +219,15 @@ which ones depends on the phase of the clocks.
      - arms or expiries waiting
    * - 1
      - no limit
-     - 105
+     - 103
    * - 2
-     - 105
-     - 29
+     - 103
+     - 28
    * - 3
      - 36
      - 24
    * - 4
-     - 29
+     - 28
      - 23
 
 Packet event

@@ -200,7 +200,8 @@ table says otherwise.
    * - ``req_frame``
      - in
      - 1
-     - high in the cycles in which a packet-event request can be granted
+     - high in the cycles from which a packet-event request reaches its
+       bank's arbitration in a frame cycle
    * - ``req_valid``, ``req_kind``, ``req_conn``, ``req_psn``, ``req_ack_request``
      - out
      - 1, 1, 10, 24, 1
@@ -208,7 +209,8 @@ table says otherwise.
    * - ``req_grant``
      - in
      - 1
-     - the request presented in the previous cycle was granted
+     - the request presented in the previous cycle was taken by the request
+       crossbar
    * - ``ret_valid``, ``ret_status``, ``ret_advanced``, ``ret_ack_request``
      - in
      - 1, 2, 1, 1
@@ -240,14 +242,22 @@ table says otherwise.
      - level: the event FIFO is open on its core side
 
 A request stays on ``req_*`` with ``req_valid`` high until the cycle after
-its grant, in which ``req_grant`` is high. The bank never grants the request
-that it granted in the previous cycle, so a port presents a new request at
-most every two cycles. A packet-event request is granted only in a cycle with
-``req_frame`` high; an ACK-event request in any cycle. The port pops a
-packet event from its FIFO only in the cycle from which it reaches
-``req_valid`` in a ``req_frame`` cycle, so an event that is not held up by
-contention reaches its bitmap write 8 cycles after it leaves the FIFO, and
-in 9 where the floorplan needs the spare crossbar stage.
+the request crossbar takes it, in which ``req_grant`` is high, so a port
+presents a new request at most every two cycles. The crossbar keeps, beside
+each bank, one request slot for each port (pipeline cycle 4). A slot takes
+the request that its port steers to its bank, by ``conn[1:0]``, while none of
+that port's requests waits in any bank; to the bank it is then the port's
+request one cycle later, held until the cycle after the bank's grant, in
+which the bank masks it. The bank never grants the request that it granted
+in the previous cycle. A port thus has at most one request waiting for a
+bank, its grants stay at least two cycles apart, and its returns come in the
+order of its requests. A packet-event request is granted only in a cycle
+with the bank's ``frame`` high, an ACK-event request in any cycle. Each
+partition's ``req_frame`` runs one cycle ahead of the banks' ``frame``, and
+the port pops a packet event from its FIFO only in the cycle from which it
+reaches ``req_valid`` in a ``req_frame`` cycle, so an event that is not held
+up by contention is in its slot in a frame cycle and reaches its bitmap write
+9 cycles after it leaves the FIFO.
 
 Event FIFO depth
 ----------------
@@ -264,9 +274,10 @@ interval is longer.
 A port holds 19 events: 16 in the FIFO and one each in its FIFO output,
 check and request registers. The burst limits in Nagano-REL interface, Event
 buffering, come from the reference model with two margins. The port's first
-grant is taken as 20 core cycles after the launch of the burst's first event
+grant is taken as 21 core cycles after the launch of the burst's first event
 (capture and write in two ``rx_fclk`` cycles, the pointer synchronizer, the
-three core registers and a full round of four frames). A pop is taken to reach
+three core registers, the crossbar's request slot and a full round of four
+frames). A pop is taken to reach
 the writer's full flag 6 core cycles late (three ``rx_fclk`` edges). With 16
 entries a four-way conflict at the full rate is absorbed for 29 events per
 port, about 100 core cycles. A sustained conflict overflows any depth, and
@@ -298,25 +309,30 @@ three cycles after the read.
      - steer, request register (``req_valid``)
    * - 4
      - crossbar
-     - wire along the strip, arbitration, bank input register
+     - wire along the strip, request slot beside the bank
    * - 5
      - bank
-     - bitmap and context read (read slot)
+     - arbitration, bank input register
    * - 6
      - bank
-     - M1: window check, compare, select and bit set
+     - bitmap and context read (read slot)
    * - 7
      - bank
-     - M2: window slide and record decisions
+     - M1: window check, compare, select and bit set
    * - 8
      - bank
-     - bitmap, context and wheel write (write slot); return bus register
+     - M2: window slide and record decisions
    * - 9
-     - spare
-     - one crossbar stage if the floorplan needs it
+     - bank
+     - bitmap, context and wheel write (write slot); return bus register
 
-The RTL has no spare crossbar stage, so an event that is not held up is in
-the write slot in cycle 8, with its pop from the event FIFO as cycle 1. The
+An event that is not held up is in the write slot in cycle 9, with its pop
+from the event FIFO as cycle 1. The crossbar stage is the one that the
+first plan held spare for the floorplan: without it, the ports' requests ran
+from the partitions' request registers along the strip straight into the
+banks' arbitration, about 265 ps of buffered wire and 710 ps of compare and
+select logic after 315 ps inside the partition, and missed setup by 227.9 ps
+at SS on run T30's global route (280 endpoints). The
 assertions below hold this schedule in every testbench run. Each reads only
 the signals of its own module, so the partition's netlist can replace its RTL
 in gate-level simulation, and each judges only after its own instance has
@@ -334,26 +350,34 @@ registers that start at random there.
        on is in ``req_valid`` 3 cycles later, in a ``req_frame`` cycle
      - 1 to 4
    * - ``rel_frame``
-     - every partition's ``req_frame`` equals every bank's ``frame``
-     - 4
-   * - ``rel_top``
-     - a bank's ``port_valid`` follows the partition's ``req_valid`` in the
-       same cycle
-     - 4
+     - every partition's ``req_frame`` is the inverse of every bank's
+       ``frame``, that is the banks' frame one cycle ahead
+     - 3 to 4
+   * - ``rel_request_xbar``
+     - a request taken in one cycle is on its bank's port in the next, with
+       its kind, connection, PSN and ACK request
+     - 3 to 4
+   * - ``rel_request_xbar``
+     - a bank grants only a request that was in its slot in the cycle before,
+       and the slot still holds it in the cycle of the grant register
+     - 5 to 6
+   * - ``rel_request_xbar``
+     - at most one request of a port waits for a bank
+     - 4 to 5
    * - ``rel_bank``
      - a packet-event request in a frame cycle, with no other port and no
        arm or expiry requesting, is granted in that cycle
-     - 4
+     - 5
    * - ``rel_bank``
      - a granted packet event is in the write slot 4 cycles after its grant,
        with its connection, PSN and port
-     - 4 to 8
+     - 5 to 9
    * - ``rel_bank``
      - the return bus is valid in the cycle after the write slot
-     - 8 to 9
+     - 9 to 10
    * - ``rel_return_xbar``
      - the partition's ``ret_*`` follow the bank's return bus by one cycle
-     - 9 to 10
+     - 10 to 11
 
 The bypass has assertions of its own in ``rel_bank``, for packet events of
 one entry granted in consecutive frames. The second event is granted in its
@@ -1344,7 +1368,8 @@ Each bank's SRAMs are fixed in its own column and band, and their 826 signal
 pins draw most of the bank's logic above its partition. The banks are placed
 without fence regions. With them the placer either failed, or it held each
 bank in its band and so stretched the request crossbar from port 0 to bank 3
-beyond the cycle, which only the spare crossbar stage would absorb. The
+beyond the cycle (run T28's placement trials). The crossbar's request slots
+belong to no region; their loads draw them beside their banks. The
 logic shared between banks, the send path and the retransmit arbiter go where
 their connections take them. The register file's registers, the clock gate
 of ``axi_clk`` and the register-port reset synchronizers are members of an

@@ -58,6 +58,9 @@ module rel_frame
     assign bank_frame[n] = frame_leaf;
   end
 
+  // A port's req_frame runs one cycle ahead of its bank's frame: a request
+  // that reaches req_valid in a req_frame cycle is in its slot of the request
+  // crossbar in the next cycle, a frame cycle of the bank.
   for (genvar n = 0; n < PORTS; n++) begin : g_port
     logic rst_leaf_n;
     logic frame_leaf;
@@ -70,9 +73,9 @@ module rel_frame
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_leaf_n) begin
-        frame_leaf <= 1'b0;
+        frame_leaf <= 1'b1;
       end else begin
-        frame_leaf <= phase;
+        frame_leaf <= !phase;
       end
     end
 
@@ -97,11 +100,12 @@ module rel_frame
   assign send_rst_n = send_leaf_n;
   assign counter_rst_n = counter_leaf_n;
 
-  // the ports' req_frame is the banks' frame, so a request that reaches
-  // req_valid in a req_frame cycle is arbitrated in that cycle
+  // the ports' req_frame is the banks' frame one cycle ahead, so a request
+  // that reaches req_valid in a req_frame cycle is arbitrated in the next,
+  // after the crossbar stage
   assert property (@(posedge clk)
     reset_state == "reset" && $past(reset_state == "reset")
-    |-> bank_frame == {BANKS{port_frame[0]}} && port_frame == {PORTS{port_frame[0]}}
+    |-> bank_frame == {BANKS{bank_frame[0]}} && port_frame == {PORTS{!bank_frame[0]}}
         && bank_rst_n == {BANKS{port_rst_n[0]}} && port_rst_n == {PORTS{port_rst_n[0]}});
 
 endmodule

@@ -227,24 +227,30 @@ module rel_top
     assign port_stat[p] = {stat_record_drop, stat_ack, stat_nack, stat_bad_event, stat_fifo_drop};
   end
 
-  // request crossbar
-  logic [BANKS-1:0][PORTS-1:0] bank_port_valid;
-  logic [BANKS-1:0][PORTS-1:0] bank_port_grant;
+  // request crossbar: one slot for each port beside each bank (pipeline cycle 4)
+  logic [BANKS-1:0][PORTS-1:0]               bank_port_valid;
+  logic [BANKS-1:0][PORTS-1:0]               bank_port_kind;
+  logic [BANKS-1:0][PORTS-1:0]               bank_port_ack_request;
+  logic [BANKS-1:0][PORTS*CONN_BITS-1:0]     bank_port_conn;
+  logic [BANKS-1:0][PORTS*PSN_BITS-1:0]      bank_port_psn;
+  logic [BANKS-1:0][PORTS-1:0]               bank_port_grant;
 
   rel_request_xbar u_request_xbar (
-    .req_valid       (req_valid),
-    .req_conn        (req_conn),
-    .req_grant       (req_grant),
-    .bank_port_valid (bank_port_valid),
-    .bank_port_grant (bank_port_grant)
+    .clk                   (core_clk),
+    .rst_n                 (bank_rst_n),
+    .req_valid             (req_valid),
+    .req_kind              (req_kind),
+    .req_ack_request       (req_ack_request),
+    .req_conn              (req_conn),
+    .req_psn               (req_psn),
+    .req_grant             (req_grant),
+    .bank_port_valid       (bank_port_valid),
+    .bank_port_kind        (bank_port_kind),
+    .bank_port_ack_request (bank_port_ack_request),
+    .bank_port_conn        (bank_port_conn),
+    .bank_port_psn         (bank_port_psn),
+    .bank_port_grant       (bank_port_grant)
   );
-
-  // no crossbar stage: a bank sees a request in the cycle the partition drives it
-  for (genvar b = 0; b < BANKS; b++) begin : g_request_check
-    for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assert property (@(posedge core_clk) bank_port_valid[b][p] == (req_valid[p] && req_conn[p][1:0] == 2'(b)));
-    end
-  end
 
   // send path
   logic [BANKS-1:0]                   arm_valid;
@@ -310,10 +316,10 @@ module rel_top
       .rst_n            (bank_rst_n[b]),
       .frame            (bank_frame[b]),
       .port_valid       (bank_port_valid[b]),
-      .port_kind        (req_kind),
-      .port_ack_request (req_ack_request),
-      .port_conn        (req_conn),
-      .port_psn         (req_psn),
+      .port_kind        (bank_port_kind[b]),
+      .port_ack_request (bank_port_ack_request[b]),
+      .port_conn        (bank_port_conn[b]),
+      .port_psn         (bank_port_psn[b]),
       .port_grant       (bank_port_grant[b]),
       .arm_valid        (arm_valid[b]),
       .arm_ready        (arm_ready[b]),

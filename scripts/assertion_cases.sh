@@ -62,11 +62,11 @@ expect_stop() {
 # partition: packet pops in the wrong frame phase
 expect_stop latency_pop_phase rel_event_check.sv "req_valid && req_frame" basic
 
-# top: the ports' frame phase opposite to the banks'
-expect_stop latency_frame_phase rel_frame.sv "bank_frame == {BANKS" basic
+# top: the ports' frame phase equal to the banks', without the crossbar stage's cycle
+expect_stop latency_frame_phase rel_frame.sv "port_frame == {PORTS{!bank_frame" basic
 
-# top: a register stage in the request crossbar
-expect_stop latency_crossbar_stage rel_top.sv "bank_port_valid[b][p] ==" basic
+# top: the request crossbar's valid doubled
+expect_stop latency_crossbar_stage rel_request_xbar.sv "|-> bank_port_valid[b][p] && bank_port_kind" basic
 
 # bank: a packet event held while a packet event on its entry is in M1
 expect_stop latency_packet_interlock rel_bank.sv "&& s1_packet && port_entry[p] == s1_entry" bypass

@@ -448,8 +448,8 @@ def test_timeout_zero_acts_as_one(block):
 
 
 def test_burst_limits():
-    assert [rm.burst_limit(ports) for ports in (1, 2, 3, 4)] == [None, 105, 36, 29]
-    assert [rm.burst_limit(ports, True) for ports in (1, 2, 3, 4)] == [105, 29, 24, 23]
+    assert [rm.burst_limit(ports) for ports in (1, 2, 3, 4)] == [None, 103, 36, 28]
+    assert [rm.burst_limit(ports, True) for ports in (1, 2, 3, 4)] == [103, 28, 24, 23]
 
 
 def test_two_paths_one_record(block):
