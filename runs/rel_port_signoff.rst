@@ -146,3 +146,26 @@ window write a word that is overwritten before it is read) and the record of
 the bench's figures. Between the two runs every check of the configuration
 passed on E4, but in two runs on two commits of the bench; a whole run on
 one commit, which is what signs the partition off, is still to be made.
+
+Whole run on commit 5d9a5d5
+---------------------------
+
+``signoff run signoff/rel_port.toml -j 4 --record`` on E4's database, with
+the RTL and bench of commit 5d9a5d5 (the top's request crossbar stage; the
+partition's own RTL and netlist unchanged), passed every check in one run
+(51 minutes):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS rel_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup slack +0.9 ps, hold +2.8 ps, power 10.79 mW. The mutant survivor is
+92, as in the run before. The bench's figures in ``runs/signoff.csv`` moved
+with the new crossbar stage (port event rate 0.502 to 0.5, bank cancel rate
+1.004 to 1). The partition is signed off again as run E4.
