@@ -28,6 +28,12 @@ if {[info exists congestion_iterations]} {
 global_route -congestion_report_file $build/5_1_congestion.rpt -verbose {*}$congestion_args
 write_db $build/5_1_first.odb
 
+# a level may balance its clock on the route's parasitics (route_balance.tcl), routing its new buffers itself
+if {[file exists $level_dir/route_balance.tcl]} {
+  source $level_dir/route_balance.tcl
+  write_db $build/5_1_balanced.odb
+}
+
 # repair on the routed parasitics; each round routes the changed nets again. A level may leave repair to the
 # ECO on the routed database.
 if {[info exists repair_after_route] && !$repair_after_route} {
