@@ -91,7 +91,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 
 # floorplan, scan flops, pins, taps and power grid
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v $(BLOCK_VIEWS) FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sync $(LEVEL_DIR)/config.mk \
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sync $(BUILD_DIR)/1_synth.pipeline $(LEVEL_DIR)/config.mk \
 	  $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl \
 	  $(SDC_FUNC) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF),openroad -version)
 

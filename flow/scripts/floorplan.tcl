@@ -11,13 +11,18 @@ set row_height 0.27
 set site_width 0.054
 set primary [flavor_tag [lindex $::env(VT_LIST) 0]]
 
-# synchronizer flops as the database names them, with escaped brackets
-set channel [open $build/1_synth.sync]
-set synchronizers {}
-foreach name [split [string trim [read $channel]] "\n"] {
-  lappend synchronizers [string map {\[ \\\[ \] \\\]} $name]
+# synchronizer and scan pipeline flops as the database names them, with escaped brackets
+proc flop_list {path} {
+  set channel [open $path]
+  set names {}
+  foreach name [split [string trim [read $channel]] "\n"] {
+    lappend names [string map {\[ \\\[ \] \\\]} $name]
+  }
+  close $channel
+  return $names
 }
-close $channel
+set synchronizers [flop_list $build/1_synth.sync]
+set pipeline [flop_list $build/1_synth.pipeline]
 
 # core size from the cells with their scan twins, and the taps
 if {[llength [env_list DIE_AREA]]} {
@@ -28,7 +33,7 @@ if {[llength [env_list DIE_AREA]]} {
     set master [$inst getMaster]
     if {![$master isCore]} continue
     if {[regsub {^DFFHQN(x[123]_ASAP7_75t_.*)$} [$master getName] {SDFH\1} twin]
-        && [$inst getName] ni $synchronizers} {
+        && [$inst getName] ni $synchronizers && [$inst getName] ni $pipeline} {
       set master [$db findMaster $twin]
     }
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

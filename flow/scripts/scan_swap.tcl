@@ -1,7 +1,7 @@
 set swapped 0
 set kept 0
 set plain {}
-foreach name $synchronizers {
+foreach name [concat $synchronizers $pipeline] {
   dict set plain $name 1
 }
 
@@ -29,14 +29,17 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# every synchronizer must still be a plain flop
-foreach name $synchronizers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![string match DFF* [[$inst getMaster] getName]]} {
-    error "synchronizer flop $name is missing or was swapped"
+# every synchronizer and scan pipeline flop must still be a plain flop
+foreach {kind names} [list synchronizer $synchronizers "scan pipeline" $pipeline] {
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match DFF* [[$inst getMaster] getName]]} {
+      error "$kind flop $name is missing or was swapped"
+    }
   }
 }
-puts "scan swap: $swapped flops swapped, $kept synchronizer flops kept plain"
+puts "scan swap: $swapped flops swapped, $kept left plain, of [llength $synchronizers] synchronizer and\
+  [llength $pipeline] scan pipeline flops"
 
 # the RTL ties this level's scan outputs low; free them for the chains while no optimizer holds the netlist
 foreach group $::env(SCAN_CHAINS) {

@@ -69,8 +69,14 @@ foreach module $wrappers {
   setattr -set synchronizer 1 "$module/t:\$_*DFF*"
 }
 setattr -set keep 1 rel_clock_mux*/t:* rel_clock_buffer*/t:*
+
+# scan pipeline registers (attribute scan_pipeline) too, and they stay plain flops off the level's own chains
+simplemap a:scan_pipeline
+yosys rename -wire a:scan_pipeline
+setattr -set keep 1 a:scan_pipeline
 flatten
 set synchronizers [selected_names $build/1_synth.sync a:synchronizer]
+set pipeline [selected_names $build/1_synth.pipeline a:scan_pipeline]
 
 # a level may map its memories to flops here, one word each under its RTL name, before the memory passes of
 # synth can drop constant lanes or join words into wide ports, which renumbers the flops that the rtl check
@@ -118,6 +124,12 @@ set flops [selected_names $build/1_synth.flops "$design/t:DFF*"]
 set list [open $build/1_synth.sync w]
 foreach name [lsort $synchronizers] {
   if {$name ni $flops} { error "synchronizer flop $name was lost in synthesis" }
+  puts $list $name
+}
+close $list
+set list [open $build/1_synth.pipeline w]
+foreach name [lsort $pipeline] {
+  if {$name ni $flops} { error "scan pipeline flop $name was lost in synthesis" }
   puts $list $name
 }
 close $list
