@@ -169,8 +169,23 @@ module rel_top
   assign tx_record3 = {tx_record[3][39:4], 3'b000, tx_record[3][0]};
 
   // chain 4p + c is chain c of partition p, the top's own chains are stitched in the layout
-  assign port_scan_in = scan_in[SCAN_CHAINS_PORT*PORTS-1:0];
-  assign scan_out[SCAN_CHAINS_PORT*PORTS-1:0] = port_scan_out;
+  logic [PORTS-1:0][SCAN_CHAINS_PORT-1:0] scan_pipe_in;
+  logic [PORTS-1:0][SCAN_CHAINS_PORT-1:0] scan_pipe_out;
+
+  // a core_clk register at each end of the partitions' chains, so that the wire along the strip gets a whole
+  // cycle and not what the scan ports' functional budget leaves. synthesis keeps them plain by their attribute.
+  (* scan_pipeline *)
+  always_ff @(posedge core_clk) begin
+    scan_pipe_in <= scan_in[SCAN_CHAINS_PORT*PORTS-1:0];
+  end
+
+  (* scan_pipeline *)
+  always_ff @(posedge core_clk) begin
+    scan_pipe_out <= port_scan_out;
+  end
+
+  assign port_scan_in = scan_pipe_in;
+  assign scan_out[SCAN_CHAINS_PORT*PORTS-1:0] = scan_pipe_out;
   assign scan_out[SCAN_CHAINS_TOP-1:SCAN_CHAINS_PORT*PORTS] = '0;
 
   // partitions
