@@ -43,20 +43,22 @@ model-tests:
 
 # scan shift simulation on a level's database and chain list, and on those of its blocks from BLOCK_ROOT
 SCAN_ROOT ?= build
+# the top's clock gate has no Liberty function, so its cell comes from the unit tests' model
+SCAN_MODELS = $(wildcard rtl/macros/*.sv) $(if $(filter rel_top,$(LEVEL)),tests/unit/top/cells.v)
 SCAN_STAGE ?= 3_place
 # the chains are stitched at placement; later stages keep them
 SCAN_CHAIN_STAGE ?= 3_place
 
 scan-sim:
 	python3 scripts/scan_sim.py --level $(LEVEL) --database $(SCAN_ROOT)/$(LEVEL)/$(SCAN_STAGE).odb \
-	  --chains $(SCAN_ROOT)/$(LEVEL)/$(SCAN_CHAIN_STAGE).chains --scan-chains '$(SCAN_CHAINS)' \
+	  --chains $(SCAN_ROOT)/$(LEVEL)/$(SCAN_CHAIN_STAGE).chains --scan-chains '$(SCAN_CHAINS)' --port-stages $(or $(SCAN_PORT_STAGES),0) \
 	  $(foreach block,$(BLOCK_LEVELS),--block $(block):$(BLOCK_ROOT)/$(block)/$(SCAN_STAGE).odb:$(BLOCK_ROOT)/$(block)/$(SCAN_CHAIN_STAGE).chains) \
-	  $(foreach model,$(wildcard rtl/macros/*.sv),--model $(model)) \
+	  $(foreach model,$(SCAN_MODELS),--model $(model)) \
 	  --platform $(PLATFORM_DIR) --flavors '$(VT_LIST)' --work $(BUILD_DIR)/scan_sim
 
 scan-sim-cases:
 	LEVEL=$(LEVEL) SCAN_ROOT=$(SCAN_ROOT) BUILD_DIR=$(BUILD_DIR) BLOCK_LEVELS='$(BLOCK_LEVELS)' BLOCK_ROOT=$(BLOCK_ROOT) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_sim_cases.sh
+	  PLATFORM_DIR=$(PLATFORM_DIR) SCAN_MODELS='$(SCAN_MODELS)' scripts/scan_sim_cases.sh
 
 # four-state simulation of the top's RTL from reset with idle inputs
 four-state:

@@ -179,7 +179,8 @@ def natural_key(name):
 
 
 class Design:
-    """One level's netlist, as drivers of nets, with the scan chains traced through buffers and inverters."""
+    """One level's netlist, as drivers of nets, with the scan chains traced through buffers, inverters and the plain
+    flops that a level puts between its ports and its blocks' chains."""
 
     def __init__(self, module, directions):
         self.module = module
@@ -230,6 +231,34 @@ class Design:
         nets = self.module.instances[inst][1].get(pin, [])
         return nets[0] if len(nets) == 1 else None
 
+    def plain_flop(self, source):
+        """True for the output of a flop without a scan input."""
+        if source is None or source[0] == "port":
+            return False
+        pins = self.module.instances[source[0]][1]
+        return source[1] in ("Q", "QN") and "D" in pins and "SI" not in pins
+
+    def trace_stages(self, net, expected):
+        """Driver of a net behind buffers, inverters and plain flops whose D is the chain, back to the expected
+        element: the flops in shift order with their output pins, and the inversions ahead of each flop and after
+        the last one."""
+        flops = []
+        inversions = []
+        while True:
+            source, count, problem = self.trace(net)
+            inversions.append(count)
+            if problem or source == expected or not self.plain_flop(source):
+                break
+            if source in flops:
+                problem = f"loop through {source[0]}"
+                break
+            flops.append(source)
+            net = self.pin_net(source[0], "D")
+            if net is None:
+                problem = f"{source[0]} has no D net"
+                break
+        return source, flops[::-1], inversions[::-1], problem
+
 
 def describe(source):
     if source is None:
@@ -238,8 +267,10 @@ def describe(source):
     return f"port {pin}" if inst == "port" else f"{inst}/{pin}"
 
 
-def analyze(design, chains, blocks, prefix=""):
-    """Flops of every chain in shift order, each with the parity of the inversions ahead of it, and the count to scan_out."""
+def analyze(design, chains, blocks, prefix="", port_stages=0):
+    """Flops of every chain in shift order, each with the parity of the inversions ahead of it and its output pin, and
+    the count to scan_out. A block's chain has port_stages plain flops between it and each of the level's ports;
+    no other link may hold a plain flop."""
     module = design.module
     scan_flops = {inst for inst, (master, pins) in module.instances.items() if "SI" in pins and "QN" in pins}
     listed = set()
@@ -258,6 +289,32 @@ def analyze(design, chains, blocks, prefix=""):
                 elements[offset + chain] = [("block", inst, chain)]
             offset += max(block_chains) + 1
 
+    def link(number, sink, net, expected, flops, count):
+        """Trace one link back from its sink, append its plain flops, and return the inversion count after it."""
+        if net is None:
+            source, stages, inversions, problem = None, [], [0], "unconnected"
+        else:
+            source, stages, inversions, problem = design.trace_stages(net, expected)
+        if problem or source != expected:
+            design.errors.append(f"{prefix}chain {number}: {describe(sink)} comes from {describe(source)}"
+                                 f"{' (' + problem + ')' if problem else ''}, expected {describe(expected)}")
+        ends = {sink[0], expected[0]}
+        allowed = port_stages if "port" in ends and ends & block_instances else 0
+        traced = not problem and source == expected
+        if traced and len(stages) != allowed:
+            names = ", ".join(flop for flop, _ in stages) or "none"
+            design.errors.append(f"{prefix}chain {number}: plain flops from {describe(expected)} to {describe(sink)}: "
+                                 f"{len(stages)} ({names}), expected {allowed}")
+        elif traced:
+            design.stage_flops.extend(flop for flop, _ in stages)
+        for (flop, pin), ahead in zip(stages, inversions):
+            count += ahead
+            flops.append((flop, count & 1, pin))
+            count += pin == "QN"
+        return count + inversions[-1]
+
+    block_instances = {inst for inst, (master, _) in module.instances.items() if master in blocks}
+    design.stage_flops = []
     result = {}
     for number, items in sorted(elements.items()):
         flops = []
@@ -271,7 +328,7 @@ def analyze(design, chains, blocks, prefix=""):
                 output = (name, "QN")
                 if name not in scan_flops:
                     design.errors.append(f"{prefix}chain {number}: {name} is not a scan flop of the netlist")
-                    flops.append((None, count & 1))
+                    flops.append((None, count & 1, "QN"))
                     count += 1
                     expected = output
                     continue
@@ -279,26 +336,19 @@ def analyze(design, chains, blocks, prefix=""):
                 _, name, chain = item
                 sink = (name, f"scan_in[{chain}]")
                 output = (name, f"scan_out[{chain}]")
-            net = design.pin_net(*sink)
-            source, inversions, problem = design.trace(net) if net else (None, 0, "unconnected")
-            if problem or source != expected:
-                design.errors.append(f"{prefix}chain {number}: {describe(sink)} comes from {describe(source)}"
-                                     f"{' (' + problem + ')' if problem else ''}, expected {describe(expected)}")
-            count += inversions
+            count = link(number, sink, design.pin_net(*sink), expected, flops, count)
             if item[0] == "flop":
-                flops.append((name, count & 1))
+                flops.append((name, count & 1, "QN"))
                 count += 1
             else:
                 block_flops, block_count = blocks[module.instances[name][0]][chain]
-                flops.extend((f"{name}/{flop}" if flop else None, (count + parity) & 1) for flop, parity in block_flops)
+                flops.extend((f"{name}/{flop}" if flop else None, (count + parity) & 1, pin)
+                             for flop, parity, pin in block_flops)
                 count += block_count
             expected = output
         sink = ("port", f"scan_out[{number}]")
-        source, inversions, problem = design.trace(sink[1])
-        if problem or source != expected:
-            design.errors.append(f"{prefix}chain {number}: {describe(sink)} comes from {describe(source)}"
-                                 f"{' (' + problem + ')' if problem else ''}, expected {describe(expected)}")
-        result[number] = (flops, count + inversions)
+        count = link(number, sink, sink[1], expected, flops, count)
+        result[number] = (flops, count)
 
     unlisted = sorted(scan_flops - listed, key=natural_key)
     if unlisted:
@@ -374,8 +424,8 @@ def lfsr_bits(seed, count):
     return bits
 
 
-def hierarchical(path):
-    return "dut." + ".".join(verilog_name(part) for part in path.split("/")) + ".QN"
+def hierarchical(path, pin):
+    return "dut." + ".".join(verilog_name(part) for part in path.split("/")) + "." + pin
 
 
 def write_bench(module, chains, clock, cycles, peek_first, work):
@@ -403,7 +453,7 @@ def write_bench(module, chains, clock, cycles, peek_first, work):
     lines.append("    begin")
     for number, (flops, _) in sorted(chains.items()):
         for start in range(0, len(flops), 32):
-            group = [hierarchical(flop) if flop else "1'bx" for flop, _ in flops[start:start + 32]]
+            group = [hierarchical(flop, pin) if flop else "1'bx" for flop, _, pin in flops[start:start + 32]]
             lines.append(f"      $fwrite(peeks, \"{'%b' * len(group)}\", {', '.join(group)});")
     lines.append("      $fwrite(peeks, \"\\n\");")
     lines.append("    end")
@@ -462,10 +512,10 @@ def compare(chains, stimulus, cycles, peek_first, work):
             if wrong:
                 problems.append(f"scan_out wrong in {len(wrong)} of {cycles - length} cycles, first after {wrong[0]} shifts")
         misplaced = []
-        for position, (flop, parity) in enumerate(flops):
+        for position, (flop, parity, pin) in enumerate(flops):
             for peek in range(PEEKS):
                 shifted = peek_first + peek - 1 - position
-                value = str(1 ^ stimulus[number][shifted] ^ parity)
+                value = str((pin == "QN") ^ stimulus[number][shifted] ^ parity)
                 if peeks[peek][start + position] != value:
                     misplaced.append((position, flop))
                     break
@@ -502,6 +552,8 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro or of a library cell")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--flavors", default="LVT SLVT")
+    parser.add_argument("--port-stages", type=int, default=0,
+                        help="plain flops between each of the level's scan ports and a block's chain")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=2400, help="seconds for each tool run")
@@ -560,8 +612,10 @@ def main():
             if sorted(numbers) != sorted(listed):
                 errors.append(f"SCAN_CHAINS names chains {sorted(numbers)}, the chain list has {sorted(listed)}")
         inner = {block_name: traced[block_name] for block_name, _, _ in blocks} if block is None else {}
-        traced[name] = analyze(design, listed, inner, f"{name}: " if block else "")
+        traced[name] = analyze(design, listed, inner, f"{name}: " if block else "", 0 if block else args.port_stages)
         errors.extend(design.errors)
+        if block is None:
+            stage_flops = len(design.stage_flops)
     chains = traced[args.level]
 
     # cell models and bench
@@ -598,6 +652,8 @@ def main():
         print(f"netlist: {error}")
     failed = bool(errors) or any(findings.values())
     flops = sum(len(flops) for flops, _ in chains.values())
+    if stage_flops:
+        print(f"{stage_flops} plain flops between the ports and the blocks' chains are counted in the chains")
     print(f"compile {compile_seconds:.0f} s, shift of {cycles} cycles {shift_seconds:.0f} s, "
           f"total {time.monotonic() - started:.0f} s")
     print(f"scan-sim {args.level}: {'FAIL' if failed else 'PASS'}, {len(chains)} chains, {flops} flops")

@@ -8,13 +8,14 @@ work=${BUILD_DIR:-build/$level}/scan_sim_cases
 database=$root/$level/3_place.odb
 chains=$root/$level/3_place.chains
 setting=$(sed -n 's/^SCAN_CHAINS *= *//p' flow/$level/config.mk)
+stages=$(sed -n 's/^SCAN_PORT_STAGES *= *//p' flow/$level/config.mk)
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 python=$(python3 -c 'import sys; print(sys.executable)')
 blocks=()
 for block in ${BLOCK_LEVELS:-}; do
   blocks+=(--block "$block:${BLOCK_ROOT:-build}/$block/3_place.odb:${BLOCK_ROOT:-build}/$block/3_place.chains")
 done
-for model in rtl/macros/*.sv; do
+for model in ${SCAN_MODELS:-rtl/macros/*.sv}; do
   blocks+=(--model "$model")
 done
 mkdir -p "$work"
@@ -28,7 +29,7 @@ expect_failure() {
   shift 2
   local log=$work/$name.log
   env PATH="${CASE_PATH:-$PATH}" "$python" scripts/scan_sim.py --level "$level" --scan-chains "$setting" \
-    --platform "$platform" --work "$work/$name" "${blocks[@]}" "$@" > "$log" 2>&1
+    --port-stages "${stages:-0}" --platform "$platform" --work "$work/$name" "${blocks[@]}" "$@" > "$log" 2>&1
   local status=$?
   if [ "$status" -ne 0 ] && grep -q "$finding" "$log"; then
     echo "as expected, $name fails: $(grep -m1 "$finding" "$log" | sed 's/^ *//')"
@@ -38,12 +39,30 @@ expect_failure() {
   fi
 }
 
+# a plain flop on a link of one of the level's own chains
+plain_flop() {
+  local chain=$1 position=$2
+  DATABASE=$database CHAINS=$chains CHAIN=$chain POSITION=$position OUTPUT=$work/plain_flop.odb \
+    openroad -no_init -exit tests/cases/scan_plain_flop.tcl > "$work/plain_flop_edit.log" 2>&1 \
+    || { echo "scan-sim-cases: FAIL, the database edit failed (log $work/plain_flop_edit.log)"; exit 1; }
+  expect_failure plain_flop "(case_plain_flop), expected 0" --database "$work/plain_flop.odb" --chains "$chains"
+}
+
 # at the top, two partitions' first chains swapped at their inputs; both keep their length and polarity
 if [ "$level" = rel_top ]; then
   DATABASE=$database OUTPUT=$work/swapped_inputs.odb FIRST='g_port\[0\].u_port' SECOND='g_port\[1\].u_port' PIN='scan_in[0]' \
     openroad -no_init -exit tests/cases/scan_swap_block_inputs.tcl > "$work/swapped_inputs_edit.log" 2>&1 \
     || { echo "scan-sim-cases: FAIL, the database edit failed (log $work/swapped_inputs_edit.log)"; exit 1; }
   expect_failure swapped_inputs "flops hold the wrong bits" --database "$work/swapped_inputs.odb" --chains "$chains"
+
+  # partition 3's last chain fed from scan_in[15] ahead of its pipeline flop
+  DATABASE=$database OUTPUT=$work/bypassed_stage.odb STAGE='scan_pipe_in\[15\]$_DFF_P_' PARTITION='g_port\[3\].u_port' \
+    PIN='scan_in[3]' openroad -no_init -exit tests/cases/scan_bypass_stage.tcl > "$work/bypassed_stage_edit.log" 2>&1 \
+    || { echo "scan-sim-cases: FAIL, the database edit failed (log $work/bypassed_stage_edit.log)"; exit 1; }
+  expect_failure bypassed_stage "plain flops from port scan_in\[15\] to g_port\[3\].u_port/scan_in\[3\]: 0" \
+    --database "$work/bypassed_stage.odb" --chains "$chains"
+
+  plain_flop 16 1000
   echo "scan-sim-cases: $([ "$failed" -eq 0 ] && echo PASS || echo FAIL), $failed unexpected"
   [ "$failed" -eq 0 ]
   exit
@@ -59,6 +78,8 @@ DATABASE=$database CHAINS=$chains CHAIN=1 POSITION=700 OUTPUT=$work/broken_link.
   openroad -no_init -exit tests/cases/scan_break_link.tcl > "$work/broken_link_edit.log" 2>&1 \
   || { echo "scan-sim-cases: FAIL, the database edit failed (log $work/broken_link_edit.log)"; exit 1; }
 expect_failure broken_link "scan_out wrong" --database "$work/broken_link.odb" --chains "$chains"
+
+plain_flop 1 500
 
 # chain 2 missing from the chain list
 grep -v '^2 ' "$chains" > "$work/missing.chains"

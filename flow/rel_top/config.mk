@@ -14,6 +14,8 @@ MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 SCAN_CHAINS = core_clk:16:17:18 axi_clk:19
 SCAN_LAYOUT = rows
+# the RTL's core_clk register at each end of every partition chain (scan_pipe_in, scan_pipe_out)
+SCAN_PORT_STAGES = 1
 
 DIE_AREA = 0 0 778.356 120.96
 CORE_AREA = 1.08 1.08 777.276 119.88
