@@ -128,11 +128,11 @@ reason = "reserved record bits, tied to 0 inside the partition, so its view give
 [[crossing]]
 scheme = "other"
 from = ["g_port[*].u_port.scan_out"]
-to = ["scan_out"]
-reason = "chain 3 of each partition ends on a MAC-side flop, and scan_out is read only in shift, when scan_mode clocks both sides on the test clock"
+to = ["scan_pipe_out"]
+reason = "chain 3 of each partition ends on a MAC-side flop and is taken by the top's core_clk pipeline register. The chain is read only in shift, when scan_mode clocks both sides on the test clock, and outside shift the path is bounded to one core period like every crossing between core_clk and rx_fclk"
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in"]
+from = ["scan_pipe_in"]
 to = ["g_port[*].u_port.scan_in"]
-reason = "chain 3 of each partition starts on a MAC-side flop through a scan mux that scan_en holds off outside shift, when scan_mode clocks both sides on the test clock"
+reason = "the top's core_clk pipeline register feeds chain 3 of each partition, which starts on a MAC-side flop through a scan mux that scan_en holds off outside shift. In shift scan_mode clocks both sides on the test clock"
