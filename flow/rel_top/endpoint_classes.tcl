@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 
 proc place_of {name} {
   foreach {pattern class} {
-    {^scan_} scan_port {^te_} transport_port {^axi_} axi_port {^g_port\[(\d)\]\.u_port} partition
+    {^scan_pipe_} scan_pipeline {^scan_} scan_port {^te_} transport_port {^axi_} axi_port {^g_port\[(\d)\]\.u_port} partition
     {^g_bank\[(\d)\]} bank {^u_regfile} regfile {^u_send} send_path {^u_retx} retx_arbiter {^u_counters} counters
     {^(bank_ret|ret_)} return_bus {^u_frame} frame
   } {
