@@ -10,7 +10,7 @@ BUILD_DIR ?= build/$(LEVEL)
 
 # a level's settings come from its own config.mk alone, never from the level that called it
 LEVEL_SETTINGS := SYNTH_BLACKBOXES SYNTH_EARLY_MEMORY_MAP ABC_SCRIPT BLOCK_LEVELS MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SS BLOCK_LIBS_FF DIE_AREA CORE_AREA \
-  SCAN_CHAINS SCAN_LAYOUT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY ABSTRACT_SOURCE IR_BLOCK_MW
+  SCAN_CHAINS SCAN_LAYOUT SCAN_PORT_STAGES CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY ABSTRACT_SOURCE IR_BLOCK_MW
 $(foreach name,$(LEVEL_SETTINGS),$(eval $(name) :=))
 
 include $(LEVEL_DIR)/config.mk
@@ -91,7 +91,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 
 # floorplan, scan flops, pins, taps and power grid
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v $(BLOCK_VIEWS) FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sync $(LEVEL_DIR)/config.mk \
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sync $(BUILD_DIR)/1_synth.pipeline $(LEVEL_DIR)/config.mk \
 	  $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl \
 	  $(SDC_FUNC) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF),openroad -version)
 
