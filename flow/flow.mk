@@ -109,7 +109,8 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 # clock trees, then timing repair against the built tree
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_place.odb $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/report.tcl \
-	  $(wildcard $(LEVEL_DIR)/cts_setup.tcl $(LEVEL_DIR)/cts_post.tcl $(LEVEL_DIR)/repair_setup.tcl) $(SDC_FUNC),openroad -version)
+	  $(wildcard $(LEVEL_DIR)/cts_setup.tcl $(LEVEL_DIR)/cts_post.tcl $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/hold_setup.tcl) \
+	  $(SDC_FUNC),openroad -version)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call run,4_cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
@@ -124,7 +125,8 @@ $(BUILD_DIR)/4_2_shift.odb: $(BUILD_DIR)/shift.stamp
 # global route with repair on its parasitics
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_2_shift.odb FORCE
 	$(call stamp,$(BUILD_DIR)/4_2_shift.odb $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl \
-	  $(SCRIPTS)/report.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/route_setup.tcl $(LEVEL_DIR)/route_balance.tcl) \
+	  $(SCRIPTS)/report.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/route_setup.tcl $(LEVEL_DIR)/route_balance.tcl \
+	  $(LEVEL_DIR)/hold_setup.tcl) \
 	  $(SDC_FUNC),openroad -version)
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.stamp

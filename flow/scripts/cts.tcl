@@ -50,6 +50,10 @@ estimate_parasitics -placement
 repair_electrical
 repair_timing -setup -repair_tns 100
 # 10 ps of hold margin, because the top's flat timing reads hold inside a block a few ps worse
+# a level may leave some paths to the ECO's hold repair (hold_setup.tcl)
+if {[file exists $level_dir/hold_setup.tcl]} {
+  source $level_dir/hold_setup.tcl
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring

@@ -52,6 +52,10 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_desi
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 # the same 10 ps of hold margin as after the tree
+# a level may leave some paths to the ECO's hold repair (hold_setup.tcl)
+if {[file exists $level_dir/hold_setup.tcl]} {
+  source $level_dir/hold_setup.tcl
+}
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
