@@ -695,6 +695,22 @@ and it is padded until the register file's registers see the clock, on
 average, with the core registers. The tree builder builds the register file's
 tree below the gate.
 
+These steps are judged on placement estimates, which misjudged the taps by up
+to 30 ps against the first global route of run T31, and the tree builder's
+leaves under one tap spread there by up to 80 ps. The clock is therefore
+balanced once more on the first global route's parasitics. The target is the
+97th percentile of the leaf buffers' mean register arrivals less 12 ps. Every
+register leaf of ``core_clk`` and ``axi_clk`` that is more than 8 ps early
+gets ``BUFx2`` cells at its input, about 18 ps each. Each SRAM's buffer is
+padded to the target less the SRAMs' lead of 35 ps, and each partition's pin
+to the target less the midpoint of its own tree, at about 22 ps a buffer.
+The new buffers change the routes of their parents' nets, which moved whole
+subtrees by up to 50 ps, so a second pass, after an incremental route, pads
+what the first left early. On T31's first route the two passes took the top
+registers from 470.9 to 561.1 ps to 521.7 to 556.0 ps at SS, and the SRAMs
+to 499.6 to 515.6 ps, with 880 buffers (a trial on that database outside the
+flow; run T32 is the first to take it in the flow).
+
 Clock budgets
 ~~~~~~~~~~~~~
 
