@@ -581,3 +581,34 @@ without taps.
      - ---
      - 8,810
      - ``top_freeze.rst``
+   * - T31
+     - ``rel_top``, request crossbar stage
+     - placement
+     - -90.9
+     - -1,159
+     - -4.0
+     - ---
+     - ---
+     - 8,619
+     - ``top_crossbar.rst``
+   * - T31
+     - ``rel_top``, the same
+     - clock tree and repair (both corners in one session)
+     - -136.0
+     - -500
+     - +7.2 (``axi_clk`` -6.0)
+     - ---
+     - ---
+     - 8,937
+     - ``top_crossbar.rst``
+   * - T31
+     - ``rel_top``, the same
+     - global route; setup repair on its parasitics (both corners), hold
+       repair stopped
+     - -343.8 (``axi_clk``)
+     - -43,164
+     - ---
+     - 0
+     - ---
+     - ---
+     - ``top_crossbar.rst``

@@ -1,0 +1,153 @@
+Request crossbar stage and the clock balance on the route (runs T31 and T32)
+===========================================================================
+
+Run T30's global route missed setup by 227.9 ps at SS, and 280 of its 938
+missing endpoints (-42.3 ns) were the ports' requests, which ran from the
+partitions' request registers along the strip straight into the banks'
+stage-0 arbitration (``runs/top_freeze.rst``). The worst, partition 3's
+``req_conn`` to bank 0's ``s0_entry``, took 314.8 ps inside the partition,
+about 265 ps of buffered wire and 710 ps of compare and select logic.
+
+RTL change
+----------
+
+The request crossbar now keeps, beside each bank, a slot for each port
+(pipeline cycle 4, the stage that the specification had held spare). A slot
+takes the request that its port steers to its bank while none of that port's
+requests waits in any bank, and answers with ``req_grant`` in the next cycle.
+To the bank it is the port's request one cycle later, so the bank is
+unchanged. The ports' ``req_frame`` runs one cycle ahead of the banks'
+``frame``, so an event that waits for nothing reaches its bitmap write in 9
+cycles, the requirement's bound. A port keeps at most one request waiting,
+so its grants stay two cycles apart and its returns never meet those of
+another bank. The stage adds 576 flops (8,147 to 8,723 at synthesis).
+
+The testbench's 11 runs passed on the new RTL, the assertion cases passed
+with their two crossbar cases rewritten for the stage (the stage's valid
+doubled; the ports' frame equal to the banks'), and the model's burst limits
+moved by the extra cycle to the first grant (21 core cycles; 105 to 103
+events with one or two ports on a bank, 29 to 28 with four).
+
+Run T31
+-------
+
+T31 is T30's flow on the new RTL (commit 5d9a5d5), both corners in one
+session as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T30 WNS / TNS (ps)
+     - T31 WNS / TNS (ps)
+     - T31's worst paths
+   * - placement
+     - -88.6 / -17,436
+     - -90.9 / -1,159
+     - partition 3's ``scan_out`` to the scan pins; then bank 0's wheel RAM
+       to its occupancy register, -15.0
+   * - clock tree and repair
+     - -144.0 / -20,109
+     - -136.0 / -500
+     - the scan ports alone
+   * - first global route, before repair
+     - ---
+     - -402.8 / -94,924
+     - ``scan_in[15]`` to partition 3
+
+The partitions' requests no longer miss at all. The first global route ended
+without overflow (1,264,632 um of wire, M6 at 32.3% of its resources). Its
+misses at SS before the repair, by class (``flow/rel_top/endpoint_classes.tcl``
+on ``5_1_first.odb``):
+
+.. code-block:: text
+
+   class                              endpoints   worst_ps       tns_ps
+   bank -> bank                            1494     -213.8     -74538.1
+   regfile -> other                          62     -342.6      -6066.0
+   bank -> return_bus                        66     -197.4      -4096.0
+   other -> bank                             52      -95.3      -2400.7
+   partition -> other                        57      -76.7      -1649.9
+   axi_port -> axi_port                       7     -243.8      -1295.0
+   return_bus -> bank                        34      -71.7      -1248.4
+   scan_port -> partition                     8     -402.8       -911.0
+   partition -> scan_port                     7     -322.6       -886.3
+   setup misses at SS on 5_1_first: 1802 endpoints
+
+Three causes stand out.
+
+* The scan ports. Partition 3's chain 3 ends on an ``rx_fclk`` flop whose
+  clock-to-output at the partition's pin is 387.4 ps, which leaves 112 ps of
+  the 410 ps budget for 650 um of wire. No placement meets this, so each of
+  the 16 partition chains now has a ``core_clk`` register at each end at the
+  top (``scan_pipe_in``, ``scan_pipe_out``), kept plain and out of the top's
+  own chains. In a placement trial of that change, the worst scan path had
+  510.7 ps to spare and ``core_clk`` missed by 20.3 ps.
+* Clock skew inside the banks. The worst bank path, bank 1's ``s3_base`` to
+  its ``s2_distance``, was launched at 557.5 ps from tap 2 and captured at
+  420.2 ps from tap 3: 137 ps of skew inside one bank. On the first route's
+  parasitics the taps' means ranged from 483.9 to 539.4 ps, where the tree
+  stage had balanced them on placement estimates to 411.3 to 432.5 ps, and
+  the leaves of one tap spread by up to 80 ps (tap 6: 468.8 to 547.8 ps).
+* The register file's core-side copies of its settings (``regfile ->
+  other``): the two-corner hold repair after the tree had put ten buffers
+  (about 220 ps) on each, while the fast corner alone reads -6.3 ps of hold
+  on that path (``cfg_coalesce[2]``, tree stage, one corner loaded).
+
+The repair on the route's parasitics brought the slow corner to -343.8 ps
+(the AXI read path, as read with both corners loaded) with 57 endpoints
+left, TNS from -94.9 ns to -43.2 ns. Its hold repair was then stopped by an
+edit of the global-route script while the stage ran (OpenROAD reads a
+script as it goes), so T31 has no ``5_1_grt.odb``; it was not carried
+further.
+
+Clock balance on the first route
+--------------------------------
+
+``flow/rel_top/route_balance.tcl`` pads the early leaves, SRAM buffers and
+partition pins after the first route, in two passes each routed
+incrementally (specification, Clocks). Tried on T31's first route, outside
+the flow:
+
+.. list-table:: arrivals at SS on the route's parasitics, T31 first route
+   :header-rows: 1
+
+   * - sinks
+     - before (ps)
+     - after one pass (ps)
+     - after two passes (ps)
+   * - top registers
+     - 470.9 to 561.1
+     - 489.9 to 556.2
+     - 521.7 to 556.0
+   * - SRAM clock pins
+     - ---
+     - 462.9 to 516.8
+     - 499.6 to 515.6
+   * - partitions' pins (target 382.7)
+     - 283.0 to 324.4
+     - 388.9 to 413.3
+     - 388.9 to 413.3
+
+The first pass alone left tap 2 at 489.9 to 531.2 ps, 25 ps earlier than
+before it, because the new buffers changed the routes of its leaves' parent
+nets (``clkbuf_2_2_0`` of tap 2 went from 106.2 to 54.3 ps); the second pass
+pads what the first left early. The partitions' pins overshoot by 6 to 31 ps,
+since a buffer ahead of a partition's clock pin adds 20 to 25 ps, not the
+18 ps of a leaf; the flow now counts 22 ps there. The two-corner hold repair
+before the ECO now leaves the paths of the divided clocks to the ECO's
+one-corner repair (``flow/rel_top/hold_setup.tcl``).
+
+Run T32
+-------
+
+T32 takes the scan pipeline registers, the clock balance on the route and
+the hold setting (commit c30d5c5), from synthesis.
+
+Not done
+--------
+
+* T31 was not routed in detail, extracted or signed off, and its repair on
+  the global route did not finish (above).
+* The balance's figures are from a trial on T31's first route, not from the
+  flow's own run.
