@@ -1,6 +1,9 @@
 source flow/scripts/load.tcl
 
-read_db $build/4_2_shift.odb
+# The estimator does not follow a level's clock balance, which edits the netlist after the first route
+# (EST-0104), so the repair then runs in a session of its own, from the balanced database (GRT_REPAIR_FROM).
+set repair_from [expr {[info exists ::env(GRT_REPAIR_FROM)] ? $::env(GRT_REPAIR_FROM) : ""}]
+read_db $build/[expr {$repair_from eq "" ? "4_2_shift" : $repair_from}].odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -25,13 +28,18 @@ if {[info exists allow_congestion] && $allow_congestion} {
 if {[info exists congestion_iterations]} {
   lappend congestion_args -congestion_iterations $congestion_iterations
 }
-global_route -congestion_report_file $build/5_1_congestion.rpt -verbose {*}$congestion_args
-write_db $build/5_1_first.odb
+if {$repair_from eq ""} {
+  global_route -congestion_report_file $build/5_1_congestion.rpt -verbose {*}$congestion_args
+  write_db $build/5_1_first.odb
 
-# a level may balance its clock on the route's parasitics (route_balance.tcl), routing its new buffers itself
-if {[file exists $level_dir/route_balance.tcl]} {
-  source $level_dir/route_balance.tcl
-  write_db $build/5_1_balanced.odb
+  # a level may balance its clock on the route's parasitics (route_balance.tcl), routing its new buffers itself
+  if {[file exists $level_dir/route_balance.tcl]} {
+    source $level_dir/route_balance.tcl
+    write_db $build/5_1_balanced.odb
+    set ::env(GRT_REPAIR_FROM) 5_1_balanced
+    exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+    exit
+  }
 }
 
 # repair on the routed parasitics; each round routes the changed nets again. A level may leave repair to the
