@@ -508,11 +508,15 @@ The register port is AXI4-Lite on ``axi_aclk`` with 16-bit byte addresses
 and 32-bit data. ``axi_awready`` and ``axi_wready`` rise together, for one
 cycle, when both a write address and write data are valid; the response
 follows on the next cycle and is held until ``axi_bready``. A read address is
-taken when no read response is waiting, and its data follows on the next
-cycle. Every response is OKAY (0). Writes honour ``axi_wstrb``. A read of an
-address that holds no register returns 0, and a write there is ignored.
-Writes to read-only registers are ignored. A read and a write taken in the
-same cycle on one register return the value before the write.
+taken when no read is in progress, that is neither in the cycle after another
+read address was taken nor while a read response waits. The register port
+samples the registers in the cycle after the address is taken, and the data
+follows one cycle after that, two cycles after the address, held until
+``axi_rready``. Every response is OKAY (0). Writes honour ``axi_wstrb``. A
+read of an address that holds no register returns 0, and a write there is
+ignored. Writes to read-only registers are ignored. A read returns the value
+after a write to the same register taken in the same cycle as the read
+address, and the value before a write taken in any later cycle.
 
 .. list-table:: registers
    :header-rows: 1

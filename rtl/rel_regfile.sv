@@ -52,7 +52,9 @@ module rel_regfile
   logic open;
   logic write_ready;
   logic write_response;
+  logic read_pending;
   logic read_response;
+  logic [15:2] read_address;
   logic [31:0] read_data;
   logic write;
   logic read;
@@ -150,10 +152,19 @@ module rel_regfile
   end
 
   assign read = axi_arvalid && axi_arready;
-  assign read_region = axi_araddr[9:8];
-  assign read_unit = axi_araddr[6:5];
-  assign read_index = axi_araddr[4:2];
-  assign read_upper = (axi_araddr[15:10] != '0) || axi_araddr[7];
+
+  // The read address is registered before the select: from the pins, the select over the counters along the
+  // strip missed by 182.7 ps at SS (run T32), so a read's data follows two cycles after its address.
+  always_ff @(posedge axi_clk) begin
+    if (read) begin
+      read_address <= axi_araddr[15:2];
+    end
+  end
+
+  assign read_region = read_address[9:8];
+  assign read_unit = read_address[6:5];
+  assign read_index = read_address[4:2];
+  assign read_upper = (read_address[15:10] != '0) || read_address[7];
 
   // counters and status are read straight from the core domain. axi_clk is
   // core_clk divided by 2, so these paths are timed in one core cycle.
@@ -162,7 +173,7 @@ module rel_regfile
     if (!read_upper) begin
       case (read_region)
         2'd0: begin
-          case (axi_araddr[6:2])
+          case (read_address[6:2])
             5'd0: read_data = BLOCK_ID;
             5'd1: read_data[6:0] = reorder;
             5'd2: read_data[3:0] = coalesce;
@@ -192,16 +203,20 @@ module rel_regfile
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
+      read_pending <= 1'b0;
       read_response <= 1'b0;
-    end else if (read) begin
-      read_response <= 1'b1;
-    end else if (axi_rready) begin
-      read_response <= 1'b0;
+    end else begin
+      read_pending <= read;
+      if (read_pending) begin
+        read_response <= 1'b1;
+      end else if (axi_rready) begin
+        read_response <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (read) begin
+    if (read_pending) begin
       axi_rdata <= read_data;
     end
   end
@@ -211,7 +226,7 @@ module rel_regfile
   assign axi_wready = write_ready && rst_n;
   assign axi_bvalid = write_response && rst_n;
   assign axi_bresp = 2'b00;
-  assign axi_arready = open && !read_response && rst_n;
+  assign axi_arready = open && !read_pending && !read_response && rst_n;
   assign axi_rvalid = read_response && rst_n;
   assign axi_rresp = 2'b00;
 

@@ -41,7 +41,11 @@ module rel_wheel (
   logic        advance;
   logic        queue_full;
 
-  assign tick_limit = (cfg_tick < 16'd32) ? 16'd31 : cfg_tick - 16'd1;
+  // The limit is registered beside the wheel: the setting's copy stands nearer the register file, and its subtract
+  // and the compare behind it took a whole cycle of wire and logic (run T32). A new TICK takes effect one cycle later.
+  always_ff @(posedge clk) begin
+    tick_limit <= (cfg_tick < 16'd32) ? 16'd31 : cfg_tick - 16'd1;
+  end
   assign advance = tick_due & ~queue_full & ~hold;
 
   always_ff @(posedge clk) begin
