@@ -612,3 +612,34 @@ without taps.
      - ---
      - ---
      - ``top_crossbar.rst``
+   * - T32
+     - ``rel_top``, scan pipeline registers, clock balance on the route
+     - placement
+     - -20.3
+     - -1,117
+     - -12.1
+     - ---
+     - ---
+     - 8,589
+     - ``top_crossbar.rst``
+   * - T32
+     - ``rel_top``, the same
+     - clock tree and repair (both corners in one session)
+     - -3.8
+     - -10
+     - +6.1
+     - ---
+     - ---
+     - 8,814
+     - ``top_crossbar.rst``
+   * - T32
+     - ``rel_top``, the same
+     - global route, clock balance and repair on its parasitics (both
+       corners); at SS alone -182.7 on 60 endpoints
+     - -142.5 (``axi_clk`` -329.3)
+     - -586
+     - +9.3
+     - 0 (full route of the repaired database)
+     - ---
+     - 9,019
+     - ``top_crossbar.rst``

@@ -142,12 +142,81 @@ Run T32
 -------
 
 T32 takes the scan pipeline registers, the clock balance on the route and
-the hold setting (commit c30d5c5), from synthesis.
+the hold setting, from synthesis (RTL of commit b477179, flow of commit
+c30d5c5; its repair on the global route ran in a session of its own, as the
+flow now does, after the estimator had stopped on the balanced database
+with EST-0104).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS / TNS (ps), both corners
+     - one corner (SS)
+     - hold (ps)
+   * - placement
+     - -20.3 / -1,117 (bank 2's context RAM to ``s2_distance``)
+     - ---
+     - -12.1
+   * - clock tree and repair
+     - -3.8 / -9.5; ``axi_clk`` -91.6
+     - worst -25.2 (``cfg_tick[48]`` to bank 3's ``tick_due``); AXI read
+       +28.2
+     - +6.1
+   * - global route and repair
+     - -142.5 / -586; ``axi_clk`` -329.3
+     - 60 endpoints, worst -182.7 (below)
+     - +9.3
+
+The scan ports no longer miss. On the first route and after the balance,
+before repair, the slow corner alone missed on 2,228 endpoints, 1,967 of
+them inside the banks (-204.3 ps): logic that the tree stage had sized on
+placement estimates, such as bank 1's ``s2_expiry`` to its ``s0_psn``
+through nets of 23 fF and 150 to 210 ps of slew. The repair on the route's
+parasitics left, at SS with one corner loaded:
+
+.. code-block:: text
+
+   class                              endpoints   worst_ps       tns_ps
+   axi_port -> axi_port                       5     -182.7       -481.3
+   bank -> bank                              39      -44.5       -324.7
+   other -> bank                             10     -142.5       -180.1
+   regfile -> other                           2      -32.3        -62.1
+   bank -> return_bus                         3       -5.1         -6.9
+   partition -> other                         1       -0.5         -0.5
+   setup misses at SS on 5_1_grt: 60 endpoints
+
+Two paths keep T32 outside 5% of the period, both of them RTL:
+
+* The register port's read, from ``axi_araddr`` (910 ps of input delay) to
+  ``axi_rdata``: 250 ps of wire to the select and a select over the counters
+  along the strip, with gates of 165 to 186 ps on long nets (-182.7 ps). The
+  read address is now registered first, and the data follows two cycles
+  after the address (Nagano-REL interface, Register port).
+* The setting ``TICK`` into bank 3's wheel: the copy ``cfg_tick[49]`` feeds a
+  subtract and a compare of about 575 ps, whose result then crosses about
+  300 ps of wire to ``tick_due`` (-142.5 ps). The wheel now registers its
+  limit beside itself.
+
+The balance took the registers on the first route from 458.1 to 535.7 ps to
+477.0 to 524.9 ps (5th to 95th percentile of each tap within 490.3 and
+521.4 ps), the SRAMs to 460.2 to 477.0 ps and the partitions' pins to 342.5
+to 365.8 ps against a target of 340.1 ps, with 337 buffers in two passes.
+Hold after the repair is +9.3 ps on ``core_clk`` (two corners); the paths of
+the divided clocks are left to the ECO.
+
+The repair's last incremental route ended with a congestion warning
+(GRT-0115), and the flow does not count the overflow of an incremental
+route. A full global route of the repaired database, run apart with the
+flow's layer settings, ended without overflow after six extra rounds (M6 at
+30.1%, M4 at 30.5%). T32 was not routed in detail: outside 5% of the period,
+and its two RTL causes fixed for run T33.
 
 Not done
 --------
 
 * T31 was not routed in detail, extracted or signed off, and its repair on
   the global route did not finish (above).
-* The balance's figures are from a trial on T31's first route, not from the
-  flow's own run.
+* T32 was not routed in detail, extracted or signed off.
+* The balance's figures for T31 are from a trial outside the flow; T32's are
+  the flow's own.
