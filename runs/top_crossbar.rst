@@ -208,8 +208,8 @@ the divided clocks are left to the ECO.
 The repair's last incremental route ended with a congestion warning
 (GRT-0115), and the flow does not count the overflow of an incremental
 route. A full global route of the repaired database, run apart with the
-flow's layer settings, ended without overflow after six extra rounds (M6 at
-30.1%, M4 at 30.5%). T32 was not routed in detail: outside 5% of the period,
+flow's layer settings, ended without overflow after eight extra rounds (M6 at
+30.1%, M4 at 30.5%, 1,242,467 um of wire). T32 was not routed in detail: outside 5% of the period,
 and its two RTL causes fixed for run T33.
 
 Not done
