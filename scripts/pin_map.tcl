@@ -255,12 +255,12 @@ proc source_of {net} {
   }
 }
 
-# the flop or partition pin that a port reaches through buffers and inverters
-proc load_of {bterm} {
-  set net [$bterm getNet]
+# the flop or partition pin that a port's net reaches through buffers and inverters
+proc load_of {net} {
+  set name [plain [$net getName]]
   while 1 {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
-    if {[llength $loads] != 1} { error "pin map: [$bterm getName] reaches [llength $loads] pins" }
+    if {[llength $loads] != 1} { error "pin map: $name reaches [llength $loads] pins" }
     set iterm [lindex $loads 0]
     set inst [$iterm getInst]
     set master [$inst getMaster]
@@ -268,6 +268,23 @@ proc load_of {bterm} {
     if {[$master isSequential]} { return [list flop [plain [$inst getName]]] }
     set net [[lindex [outputs $inst] 0] getNet]
   }
+}
+
+# past the top's plain flops between a scan port and a partition pin (the scan pipeline), forward from an input
+# port or back from an output port, and their count
+proc past_stages {found direction} {
+  set stages 0
+  while {[lindex $found 0] eq "flop"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [lindex $found 1]]]
+    if {$inst eq "NULL" || [$inst findITerm SI] ne "NULL"} break
+    incr stages
+    if {$direction eq "forward"} {
+      set found [load_of [[lindex [outputs $inst] 0] getNet]]
+    } else {
+      set found [source_of [[$inst findITerm D] getNet]]
+    }
+  }
+  return [list $found $stages]
 }
 
 # each scan flop under the source of its scan input
@@ -333,14 +350,17 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set port [expr {$chain / 4}]
     set inner [expr {$chain % 4}]
     set where "g_port\[$port\].u_port"
-    set load [load_of $in]
-    set driver [source_of [$out_pin getNet]]
+    lassign [past_stages [load_of [$in getNet]] forward] load ahead
+    lassign [past_stages [source_of [$out_pin getNet]] back] driver after
     if {$load ne [list pin "$where/scan_in\[$inner\]"] || $driver ne [list pin "$where/scan_out\[$inner\]"]} {
       error "pin map: chain $chain runs from $load to $driver, not through $where chain $inner"
     }
     set flops [trace_chain $partition_links $partition $inner]
     check_list rel_port $inner $flops $block_lists
-    set key [list "partition chain $inner" [dict get $block_clocks $inner] [llength $flops]]
+    set where "partition chain $inner"
+    if {$ahead || $after} { append where ", $ahead top register ahead and $after after" }
+    set key [list $where [dict get $block_clocks $inner] [expr {[llength $flops] + $ahead + $after}]]
+    incr traced [expr {$ahead + $after}]
   } else {
     set flops [trace_chain $top_links $block $chain]
     check_list rel_top $chain $flops $top_lists
