@@ -137,8 +137,9 @@ launched on its rising edge.
      - scan chains (only in ``scan_mode``)
 
 Scan chain ``4p + c`` (``c`` from 0 to 3) is chain ``c`` of port partition
-``p``. Chains 16 to 18 hold the top's ``core_clk`` registers and chain 19 the
-top's ``axi_clk`` registers.
+``p``, with a ``core_clk`` register of the top at each end, so it is two flops
+longer than the partition's chain. Chains 16 to 18 hold the top's
+``core_clk`` registers and chain 19 the top's ``axi_clk`` registers.
 
 MAC receive
 -----------

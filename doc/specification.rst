@@ -771,6 +771,82 @@ synchronized reset, passed through a two-flop synchronizer. A half leaving
 reset therefore stays closed until the other half has been cleared in its own
 clock, and stays closed while the other clock is stopped.
 
+Scan
+----
+
+Every register except the synchronizers and the scan pipeline registers is a
+scan flop. The flow swaps the scan flops in after the floorplan and stitches
+them by location after global placement, one clock domain to a chain. Chain
+``N`` runs from ``scan_in[N]`` to ``scan_out[N]``, and chain ``4p + c`` is
+chain ``c`` of partition ``p``. In shift ``scan_mode`` and ``scan_en`` are 1,
+and every chain shifts on ``core_clk`` (the partitions' MAC sides through
+their clock muxes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - made of
+     - functional clock
+     - flops
+   * - 0, 4, 8, 12
+     - partition chain 0 and two top registers
+     - ``core_clk``
+     - 1,461
+   * - 1, 5, 9, 13
+     - partition chain 1 and two top registers
+     - ``core_clk``
+     - 1,461
+   * - 2, 6, 10, 14
+     - partition chain 2 and two top registers
+     - ``core_clk``
+     - 1,459
+   * - 3, 7, 11, 15
+     - partition chain 3 (MAC side) and two top registers
+     - ``rx_fclk``
+     - 1,268
+   * - 16, 17, 18
+     - top
+     - ``core_clk``
+     - 2,880
+   * - 19
+     - top
+     - ``axi_clk``
+     - 77
+
+The partition chains are those of run E3 and the top's own chains those of
+run T31's placement.
+
+Scan pipeline
+~~~~~~~~~~~~~
+
+Each of the 16 partition chains has a ``core_clk`` register without reset at
+each end in the top (``scan_pipe_in`` after ``scan_in``, ``scan_pipe_out``
+ahead of ``scan_out``). A pattern therefore needs two more shift cycles on
+these chains than in the partition alone. The top's own chains have no such
+register.
+
+The scan pins stand at the west end, and partition 3's chains start and end
+650 um along the strip. Outside shift, the functional constraints hold the
+scan ports to the transport budget of 410 ps of the 909 ps period. Without the
+registers, ``scan_in[15]`` to partition 3 missed by 307.9 ps and partition
+3's ``scan_out[3]`` to ``scan_out[15]`` by 313.7 ps on run T30's global route
+at SS. The partition's own clock-to-output on ``scan_out[3]`` is 387.4 ps,
+because its chain 3 ends on an ``rx_fclk`` register. That leaves 112 ps for
+the wire, which needs about 425 ps buffered, so no placement could meet the
+budget. With the registers, the port paths end at a register, and the wire
+between a register and a partition pin has a whole period. On chain 3 it is
+bounded by the 909 ps maximum delay between ``core_clk`` and ``rx_fclkN``, and
+on chains 0 to 2 it is an ordinary ``core_clk`` path.
+
+The pipeline registers must stay plain flops on no chain of the top. The RTL
+marks them with the attribute ``scan_pipeline``. Synthesis keeps them under
+their RTL names and lists them (``1_synth.pipeline``), the scan swap leaves
+them plain, and the stitching takes only scan flops. The scan simulation
+requires exactly one such flop between each scan port and its partition
+chain and no plain flop on any other link (``SCAN_PORT_STAGES`` in the top's
+``config.mk``).
+
 Bank boundary
 -------------
 
