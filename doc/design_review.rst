@@ -102,7 +102,8 @@ alone (``+test=NAME``) and the sign-off run that contains it.
        for a crossbar stage.
      - moderate
      - A port pops a packet event only in a cycle that lands its request on a
-       read slot, so the write comes in cycle 8.
+       read slot, so the write came in cycle 8; with the crossbar stage of run
+       T31 it comes in cycle 9, the requirement's bound.
      - bench run ``workload``, from the ports only: events that wait for nothing have one latency in
        every bank, and waiting events of one connection leave every two cycles
    * - R12
