@@ -576,6 +576,7 @@ module rel_tb;
   bit axi_closed = 1'b0;
   bit write_taken_before = 1'b0;
   bit read_taken_before = 1'b0;
+  bit read_taken_earlier = 1'b0;
   bit bvalid_before = 1'b0;
   bit bready_before = 1'b0;
   bit rvalid_before = 1'b0;
@@ -585,6 +586,7 @@ module rel_tb;
   longint write_taken_edge = -1;
   longint read_taken_edge = -1;
   bit axi_reset_seen = 1'b0;
+  bit axi_reset_seen_before = 1'b0;
 
   // a response cut off by axi_rst_n is not owed
   always @(negedge axi_rst_n) axi_reset_seen = 1'b1;
@@ -604,13 +606,20 @@ module rel_tb;
         if (write_taken_before && !axi_reset_seen && !snap_bvalid) fail("write response missing in the cycle after the write");
         if (bvalid_before && !bready_before && !axi_reset_seen && !snap_bvalid) fail("axi_bvalid dropped before axi_bready");
         if (snap_bvalid && snap_bresp != 2'b00) fail("axi_bresp not OKAY");
-        if (read_taken_before && !axi_reset_seen && !snap_rvalid) fail("read data missing in the cycle after the read address");
+        if (read_taken_before && !rvalid_before && snap_rvalid) fail("read data early, in the cycle after the read address");
+        if (read_taken_earlier && !axi_reset_seen && !axi_reset_seen_before && !snap_rvalid)
+          fail("read data missing two cycles after the read address");
+        if (snap_rvalid && (!rvalid_before || rready_before) && !read_taken_earlier)
+          fail("read response without a read address two cycles before");
         if (rvalid_before && !rready_before && !axi_reset_seen && (!snap_rvalid || snap_rdata != rdata_before))
           fail("read response changed before axi_rready");
         if (snap_rvalid && snap_rresp != 2'b00) fail("axi_rresp not OKAY");
         if (snap_arready && snap_rvalid && !axi_rready) fail("read address taken while a read response waits");
+        if (axi_arvalid && snap_arready && (read_taken_before || snap_rvalid))
+          fail("read address taken while a read is in progress");
       end
       write_taken_before = axi_awvalid && axi_wvalid && snap_awready && snap_wready;
+      read_taken_earlier = read_taken_before;
       read_taken_before = axi_arvalid && snap_arready;
       if (write_taken_before) write_taken_edge = axi_edges;
       if (read_taken_before) read_taken_edge = axi_edges;
@@ -619,6 +628,7 @@ module rel_tb;
       rvalid_before = snap_rvalid;
       rready_before = axi_rready;
       rdata_before = snap_rdata;
+      axi_reset_seen_before = axi_reset_seen;
       axi_reset_seen = !axi_rst_n;
     end
   end
@@ -700,6 +710,8 @@ module rel_tb;
     #(CORE_DRIVE);
     axi_arvalid = 1'b0;
     axi_araddr = $urandom;
+    axi_edge();
+    if (snap_rvalid) fail($sformatf("read of %04h answered in the cycle after its address", address));
     axi_edge();
     if (!snap_rvalid) fail("no read response");
     data = snap_rdata;
@@ -1130,16 +1142,19 @@ module rel_tb;
     mac_push(port, data_word(conn, psn, ack_request));
   endtask
 
-  // a read and a write on one register, presented so that both are taken on one axi_aclk edge
+  // a read and a write on one register, the write taken from two edges before the read address to four after;
+  // a write on the edge that samples the registers, one after the address, must not be seen
   task automatic same_cycle(input logic [15:0] address, input logic [31:0] value);
     logic [31:0] old_value;
     logic [31:0] data;
     logic [31:0] new_value;
-    bit aligned;
+    logic [31:0] expected;
+    bit [2:0] offsets_seen;
+    longint offset;
     int read_delay;
     int write_delay;
-    aligned = 1'b0;
-    for (int skew = 0; skew < 7 && !aligned; skew++) begin
+    offsets_seen = '0;
+    for (int skew = 0; skew < 7; skew++) begin
       old_value = model.read_register(address);
       read_delay = skew < 4 ? skew : 0;
       write_delay = skew < 4 ? 0 : skew - 3;
@@ -1168,24 +1183,24 @@ module rel_tb;
           do axi_edge(); while (!snap_arready);
           #(CORE_DRIVE);
           axi_arvalid = 1'b0;
-          axi_edge();
+          repeat (2) axi_edge();
+          if (!snap_rvalid) fail($sformatf("no read response for %04h two cycles after its address", address));
           data = snap_rdata;
         end
       join
       model.write_register(address, value, 4'hF);
       new_value = model.read_register(address);
-      if (write_taken_edge == read_taken_edge) begin
-        aligned = 1'b1;
-        if (data !== old_value)
-          fail($sformatf("read of %04h taken with a write in one cycle returned %08h, expected the old %08h",
-                         address, data, old_value));
-      end else if (data !== old_value && data !== new_value) begin
-        fail($sformatf("read of %04h returned %08h, neither old %08h nor new %08h", address, data, old_value, new_value));
-      end
+      offset = write_taken_edge - read_taken_edge;
+      expected = offset <= 0 ? new_value : old_value;
+      if (offset >= -1 && offset <= 1) offsets_seen[offset + 1] = 1'b1;
+      if (data !== expected)
+        fail($sformatf("read of %04h with its write taken %0d edges after the address returned %08h, expected %s %08h",
+                       address, offset, data, offset <= 0 ? "the new" : "the old", expected));
       read_check(address, new_value, "(after the write)");
       axi_write(address, old_value);
     end
-    if (!aligned) fail($sformatf("could not take a read and a write of %04h on one edge", address));
+    if (offsets_seen != 3'b111)
+      fail($sformatf("could not take a write of %04h on the edge before, of and after a read address", address));
   endtask
 
   task automatic response_backpressure();
@@ -1227,7 +1242,7 @@ module rel_tb;
     do axi_edge(); while (!snap_arready);
     #(CORE_DRIVE);
     axi_arvalid = 1'b0;
-    axi_edge();
+    repeat (2) axi_edge();
     if (!snap_rvalid || snap_rdata !== 32'h4E52_0001) fail("read after a held response returned the wrong data");
     write_config(ADDR_REORDER, 32'd8);
   endtask
@@ -2464,7 +2479,7 @@ module rel_tb;
         do axi_edge(); while (!snap_arready);
         #(CORE_DRIVE);
         axi_arvalid = 1'b0;
-        axi_edge();
+        repeat (2) axi_edge();
         read_data = snap_rdata;
       end
       begin
