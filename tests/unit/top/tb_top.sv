@@ -154,6 +154,7 @@ module tb_top;
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data);
+    int waited;
     @(posedge axi_aclk);
     #1;
     axi_arvalid = 1'b1;
@@ -162,10 +163,14 @@ module tb_top;
     do @(posedge axi_aclk); while (!axi_arready);
     #1;
     axi_arvalid = 1'b0;
-    while (!axi_rvalid) begin
+    waited = 0;
+    while (!axi_rvalid && waited < 16) begin
       @(posedge axi_aclk);
       #1;
+      waited++;
     end
+    // axi_rvalid rises on the edge after the address edge, so the response is taken two edges after it
+    check_value($sformatf("read response of %04h, edges after the address edge", address), 64'(waited), 64'd1);
     data = axi_rdata;
     check_value("read response", 64'(axi_rresp), 64'd0);
     @(posedge axi_aclk);
