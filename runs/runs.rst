@@ -643,3 +643,34 @@ without taps.
      - ---
      - 9,019
      - ``top_crossbar.rst``
+   * - T33
+     - ``rel_top``, registered read address and tick limit
+     - placement
+     - -5.5
+     - -122
+     - -10.5
+     - ---
+     - ---
+     - 8,590
+     - ``top_crossbar.rst``
+   * - T33
+     - ``rel_top``, the same
+     - clock tree and repair (both corners in one session)
+     - -4.1
+     - -13
+     - +8.7
+     - ---
+     - ---
+     - 8,810
+     - ``top_crossbar.rst``
+   * - T33
+     - ``rel_top``, the same
+     - global route, clock balance and repair on its parasitics (both
+       corners); at SS alone -47.4 on 964 endpoints
+     - -47.4
+     - -12,996
+     - +10.0
+     - 0 at the first route
+     - ---
+     - 8,998
+     - ``top_crossbar.rst``

@@ -212,11 +212,71 @@ flow's layer settings, ended without overflow after eight extra rounds (M6 at
 30.1%, M4 at 30.5%, 1,242,467 um of wire). T32 was not routed in detail: outside 5% of the period,
 and its two RTL causes fixed for run T33.
 
+Run T33
+-------
+
+T33 takes the registered read address and the registered tick limit (RTL
+and flow of commit 9681706), from synthesis. The testbench was brought to
+the new read timing afterwards (all 12 of its runs pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS / TNS (ps), both corners
+     - one corner (SS)
+     - hold (ps)
+   * - placement
+     - -5.5 / -122; ``axi_clk`` +294.5
+     - ---
+     - -10.5
+   * - clock tree and repair
+     - -4.1 / -12.5; ``axi_clk`` +173.6
+     - ---
+     - +8.7
+   * - global route and repair
+     - -47.4 / -12,996; ``axi_clk`` +63.9
+     - 964 endpoints, worst -47.4 (below)
+     - +10.0
+
+The register port's read and the tick compare no longer miss. At SS with
+one corner loaded, after the repair on the route's parasitics:
+
+.. code-block:: text
+
+   class                              endpoints   worst_ps       tns_ps
+   bank -> bank                             886      -47.4     -11476.0
+   bank -> return_bus                        25      -46.0       -658.6
+   regfile -> other                          17      -38.1       -224.0
+   other -> bank                             12      -14.8       -101.9
+   partition -> other                        11      -18.0        -94.5
+   other -> partition                         3      -37.5        -80.6
+   bank -> other                              7      -11.8        -67.9
+   other -> other                             1      -18.1        -18.1
+   return_bus -> bank                         1       -9.8         -9.8
+   scan_pipeline -> scan_port                 1       -6.1         -6.1
+   setup misses at SS on 5_1_grt: 964 endpoints
+
+The worst, bank 1's ``s1_psn[6]`` to ``s2_hit``, is the M1 stage's window
+compare: 891 ps of data path between two leaves of tap 3, with about 14 ps
+of skew once the common path's pessimism is returned. Its setup repair
+stopped with 1,001 endpoints left at -46.5 ps (both corners), where T32's
+had stopped at 38 behind the register port's unfixable -329 ps. The clock
+after the balance and the repair: top registers 486.0 to 535.0 ps (5th to
+95th percentile of each tap within 489.7 and 515.4 ps), SRAMs 459.0 to
+474.8 ps, partitions' pins 341.4 to 366.3 ps against 341.7 ps (partition 0
+one buffer over), 318 balance buffers.
+
+The first route ended without overflow (1,259,077 um); the repair's last
+incremental route again ended with a congestion warning (GRT-0115), whose
+overflow the flow does not count. -47.4 ps is 5.2% of the period, just outside the 5% within which detailed
+routing may start, so T33 was not routed in detail in this session.
+
 Not done
 --------
 
 * T31 was not routed in detail, extracted or signed off, and its repair on
   the global route did not finish (above).
-* T32 was not routed in detail, extracted or signed off.
+* T32 and T33 were not routed in detail, extracted or signed off.
 * The balance's figures for T31 are from a trial outside the flow; T32's are
   the flow's own.
