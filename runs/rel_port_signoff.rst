@@ -169,3 +169,19 @@ Setup slack +0.9 ps, hold +2.8 ps, power 10.79 mW. The mutant survivor is
 92, as in the run before. The bench's figures in ``runs/signoff.csv`` moved
 with the new crossbar stage (port event rate 0.502 to 0.5, bank cancel rate
 1.004 to 1). The partition is signed off again as run E4.
+
+Run E5: the partition built again after the top's flow changes
+---------------------------------------------------------------
+
+The top's scan pipeline and clock balance changed flow scripts that the
+partition is built from too (``synth.tcl``, ``floorplan.tcl``,
+``scan_swap.tcl``, ``cts.tcl`` and ``global_route.tcl``), though none of
+the changes applies to it: it has no scan pipeline flops, no
+``hold_setup.tcl`` and no ``route_balance.tcl``. The flow built it again
+from synthesis in a folder of its own (run E5). Synthesis, floorplan, clock
+tree and global route ran again, since their scripts changed; placement did
+not, since its inputs came out the same. The netlist and every database up
+to the global route are byte for byte E4's (SHA-256 of ``1_synth.v``,
+``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``4_2_shift.odb`` and
+``5_1_grt.odb``), so the detailed route, the ECO, the final database and
+the views, whose inputs are unchanged, are E4's.
