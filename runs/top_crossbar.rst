@@ -267,6 +267,16 @@ after the balance and the repair: top registers 486.0 to 535.0 ps (5th to
 474.8 ps, partitions' pins 341.4 to 366.3 ps against 341.7 ps (partition 0
 one buffer over), 318 balance buffers.
 
+.. image:: top_t33_grt.png
+
+The picture shows T33 after its global route and repair
+(``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` on
+``5_1_grt.odb``): the partitions in grey, the SRAMs in blue, and the cells
+of banks 0 to 3 in red, green, amber and violet. Banks 0 and 1 gather around
+the west SRAM group and over partition 1, banks 2 and 3 around the east
+group and over partition 2; 25.0% of bank 3's cells and 68.4% of bank 2's
+stand within their partition's span and pin channel.
+
 The first route ended without overflow (1,259,077 um); the repair's last
 incremental route again ended with a congestion warning (GRT-0115), whose
 overflow the flow does not count. -47.4 ps is 5.2% of the period, just outside the 5% within which detailed
