@@ -279,8 +279,19 @@ stand within their partition's span and pin channel.
 
 The first route ended without overflow (1,259,077 um); the repair's last
 incremental route again ended with a congestion warning (GRT-0115), whose
-overflow the flow does not count. -47.4 ps is 5.2% of the period, just outside the 5% within which detailed
-routing may start, so T33 was not routed in detail in this session.
+overflow the flow does not count. -47.4 ps is 5.2% of the period, just outside
+the 5% within which detailed routing may start, so T33 was not routed in
+detail in this session.
+
+The setup repair on the route had stopped with 1,001 endpoints left. A second
+round of the same repair on T33's ``5_1_grt.odb``, run apart from the flow
+(both corners loaded, the flow's layer settings, ``repair_timing -setup
+-repair_tns 100`` and an incremental route), took the slow corner from
+-47.4 ps (TNS -13,002 ps) to -16.9 ps (TNS -140 ps), with 72 buffers
+inserted, 865 cells resized and 16 endpoints left; hold was not repaired
+or measured after it. The flow's global-route stage still repairs once:
+the stage's script is shared with the partition, whose sign-off stands on
+it, so the second round is left to the next run.
 
 Not done
 --------
