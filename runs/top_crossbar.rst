@@ -288,8 +288,10 @@ round of the same repair on T33's ``5_1_grt.odb``, run apart from the flow
 (both corners loaded, the flow's layer settings, ``repair_timing -setup
 -repair_tns 100`` and an incremental route), took the slow corner from
 -47.4 ps (TNS -13,002 ps) to -16.9 ps (TNS -140 ps), with 72 buffers
-inserted, 865 cells resized and 16 endpoints left; hold was not repaired
-or measured after it. The flow's global-route stage still repairs once:
+inserted, 865 cells resized and 16 endpoints left. Read again from the
+saved database, with the divided clocks' hold left out as in the flow, it
+gives setup -17.8 ps and hold +2.2 ps; hold was not repaired after the
+second round. The flow's global-route stage still repairs once:
 the stage's script is shared with the partition, whose sign-off stands on
 it, so the second round is left to the next run.
 
