@@ -185,3 +185,13 @@ to the global route are byte for byte E4's (SHA-256 of ``1_synth.v``,
 ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``4_2_shift.odb`` and
 ``5_1_grt.odb``), so the detailed route, the ECO, the final database and
 the views, whose inputs are unchanged, are E4's.
+
+``signoff run signoff/rel_port.toml -j 4 --record`` on commit 700735f,
+with the top's RTL, bench and flow of this commit and E4's database (which
+E5 reproduces), passed every check in one run (54 minutes): ``SIGNOFF PASS
+rel_port: 27 passed``. Setup +0.9 ps, hold +2.8 ps, power 10.79 mW, bench
+16 of 16, gate-level simulation 24 of 24, DRC, LVS. The mutants check passed
+with two survivors: 92, the record FIFO's write reset, as before, and 106,
+new with this bench, ``u_event_check.checked_sample`` held at 1 in the
+logic behind ``if (head_advance)`` (``rtl/rel_event_check.sv`` line 116).
+Survivor 106 has no better test yet; it is listed as open.
