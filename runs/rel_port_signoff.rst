@@ -192,6 +192,6 @@ E5 reproduces), passed every check in one run (54 minutes): ``SIGNOFF PASS
 rel_port: 27 passed``. Setup +0.9 ps, hold +2.8 ps, power 10.79 mW, bench
 16 of 16, gate-level simulation 24 of 24, DRC, LVS. The mutants check passed
 with two survivors: 92, the record FIFO's write reset, as before, and 106,
-new with this bench, ``u_event_check.checked_sample`` held at 1 in the
+not seen in the earlier runs, ``u_event_check.checked_sample`` held at 1 in the
 logic behind ``if (head_advance)`` (``rtl/rel_event_check.sv`` line 116).
 Survivor 106 has no better test yet; it is listed as open.
