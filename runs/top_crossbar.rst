@@ -281,7 +281,7 @@ The first route ended without overflow (1,259,077 um); the repair's last
 incremental route again ended with a congestion warning (GRT-0115), whose
 overflow the flow does not count. -47.4 ps is 5.2% of the period, just outside
 the 5% within which detailed routing may start, so T33 was not routed in
-detail in this session.
+detail.
 
 The setup repair on the route had stopped with 1,001 endpoints left. A second
 round of the same repair on T33's ``5_1_grt.odb``, run apart from the flow
