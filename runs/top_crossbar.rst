@@ -217,7 +217,10 @@ Run T33
 
 T33 takes the registered read address and the registered tick limit (RTL
 and flow of commit 9681706), from synthesis. The testbench was brought to
-the new read timing afterwards (all 12 of its runs pass).
+the new read timing afterwards (all 12 of its runs pass), and
+``scripts/assertion_cases.sh`` on that RTL and bench ended in
+``assertion-cases: PASS, 0 unexpected`` (all nine cases stopped at their
+assertions).
 
 .. list-table::
    :header-rows: 1
