@@ -5,3 +5,7 @@ set_global_routing_layer_adjustment M6-M7 0.15
 # The route may end with overflow so that its congestion report can be read; detailed routing starts only from a
 # route without it.
 set allow_congestion 1
+
+# Two rounds of setup repair on the route: in T33 the first stopped at -46.5 ps with 1,001 endpoints left, and a
+# second round on the same route reached -16.9 ps.
+set setup_repair_rounds 2

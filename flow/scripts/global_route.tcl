@@ -59,6 +59,17 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_desi
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# A level may ask for further rounds of setup repair (setup_repair_rounds in its route setup): the repair stops
+# once its moves no longer gain on the parasitics that it started from, and a round on the changed nets routed
+# again finds more.
+set repair_rounds [expr {[info exists setup_repair_rounds] ? $setup_repair_rounds : 1}]
+for {set round 2} {$round <= $repair_rounds} {incr round} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_round$round.rpt {*}$congestion_args
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100
+}
 # the same 10 ps of hold margin as after the tree
 # a level may leave some paths to the ECO's hold repair (hold_setup.tcl)
 if {[file exists $level_dir/hold_setup.tcl]} {
