@@ -11,17 +11,19 @@ set free_shift_cells_electrical 1
 # to detailed routing, as in the first route.
 set eco_route_args {-allow_congestion -congestion_iterations 10}
 
-# The ECO routes only the nets whose pins changed or moved and keeps every other wire, the clock nets' included
-# (eco_keep_wiring). Routing every signal net again on the incremental route's guides was still at 1,026 violations
-# in its thirteenth pass on run T28, and routing the repaired database again from the start (a full global route
-# of twenty rounds) detoured the clock tree and the long nets, so setup at SS went from -451.2 ps to -633.0 ps.
-# Where detailed routing then finds a pin without access beside the old wiring (DRT-1231), only that pin's net is
-# routed again. That came in the third pass, so the first two are routed alone and kept, and each new round starts
-# from them.
-set eco_route_all 0
+# Cells keep their places and VT swaps stay in place (eco_keep_wiring), but every signal net is routed again on the
+# incremental route's guides (eco_route_all), the clock nets' included. Routing only the changed nets around the
+# old wiring stopped on DRT-1231 in the first and third passes of run T34, and after the second stop the router
+# ran its remaining passes without repairing anything (8,693 violations left). The named pins are reached by old
+# M2 wires that end exactly on a global-route cell boundary, 9 nm past the pin's preferred access point, so a
+# worker whose box begins at that boundary takes in the pin without an access point. On T28, routing
+# every net again from the first route's guides did not converge, but those guides held 470 overflows; T34's
+# have none. Routing the repaired database again from the start (a full global route) detoured the clock tree
+# and the long nets on T28 and stays off.
+set eco_route_all 1
 set eco_full_route 0
 set eco_keep_wiring 1
-set eco_route_checkpoint 2
+set eco_route_checkpoint 0
 set eco_full_route_args {-allow_congestion -congestion_iterations 20}
 
 # The divided clock's hold is repaired one corner a session before this step (flow/scripts/eco_hold.tcl), since
