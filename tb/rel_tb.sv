@@ -947,8 +947,12 @@ module rel_tb;
     drain(200);
     check_counters();
     $display("test %s done at cycle %0d, axi_aclk start phase judged %0d times", test_name, cycle, divider_starts);
-    if (failures != 0) $display("BENCH FAIL %0d checks failed", failures);
-    else $display("BENCH PASS");
+    // a +keep_going run gets here after its failures, and its exit status must show them
+    if (failures != 0) begin
+      $display("BENCH FAIL %0d checks failed", failures);
+      $fatal(1, "bench failure");
+    end
+    $display("BENCH PASS");
     sim_stop = 1'b1;
   end
 
