@@ -1788,6 +1788,21 @@ module rel_tb;
     if (model.timeout(0, 1) != 6 || model.timeout(0, 2) != 12 || model.timeout(1, 3) != 54)
       fail("bench: path timeouts not as planned");
 
+    // ACK events with no sample on path 2 of port 0, each held in the port's check register behind a
+    // packet event that waits for the bank, leave the path as it was: had they counted as samples of 0,
+    // eight of them would take its timeout from 12 ticks to 1
+    blockers(3, 4);
+    for (int k = 0; k < 8; k++) begin
+      mac_push(0, data_word(blocker_conn(3), 24'hFF_FFFF));
+      ack_event(0, blocker_conn(3), 24'h0, 2);
+    end
+    blockers(3, 16, 4'b1110);
+    drain(250);
+    arm(16, 24'd60, 0, 2);
+    ack_watch[16] = 1'b1;
+    wait_retx(16, 1);
+    drain(4 * 32);
+
     // arm then ACK: no retransmit
     for (int c = 4; c < 8; c++) arm(c, 24'd100, 0, 1);
     send_wait();
