@@ -584,6 +584,7 @@ module rel_tb;
   logic [31:0] rdata_before;
   longint axi_edges = 0;
   longint write_taken_edge = -1;
+  longint write_taken_cycle = -1;
   longint read_taken_edge = -1;
   bit axi_reset_seen = 1'b0;
   bit axi_reset_seen_before = 1'b0;
@@ -621,7 +622,10 @@ module rel_tb;
       write_taken_before = axi_awvalid && axi_wvalid && snap_awready && snap_wready;
       read_taken_earlier = read_taken_before;
       read_taken_before = axi_arvalid && snap_arready;
-      if (write_taken_before) write_taken_edge = axi_edges;
+      if (write_taken_before) begin
+        write_taken_edge = axi_edges;
+        write_taken_cycle = cycle;
+      end
       if (read_taken_before) read_taken_edge = axi_edges;
       bvalid_before = snap_bvalid;
       bready_before = axi_bready;
@@ -2140,6 +2144,167 @@ module rel_tb;
     unmodelled_cycle_q.delete();
     write_config(ADDR_RTO, 32'h0004_0100);
     check_counters();
+
+    tick_write_timing();
+    restart_write_timing();
+    check_counters();
+  endtask
+
+  // A register write must take effect in the core within four core cycles of its response, counted from
+  // the edge that takes the write, on which axi_bvalid rises. The bench sees the core only through its
+  // ports, so the rule is held for traffic: an arm taken on te_send from the fourth cycle on must meet the
+  // new value, and an earlier one may meet either.
+
+  localparam int TICK_REFERENCE = 232;
+
+  // Requests of two banks due on one tick are taken one after the other, so tick lengths measured from
+  // them carry a few cycles of play.
+  function automatic bit near(longint value, longint target);
+    return value >= target - 3 && value <= target + 3;
+  endfunction
+
+  // request times of the two reference records, which expire in turn, one in every tick of bank 0
+  function automatic void tick_marks(output longint marks [$]);
+    int conn;
+    marks.delete();
+    foreach (unmodelled_retx_q[i]) begin
+      conn = unmodelled_retx_q[i][RETX_CONN_HI:RETX_CONN_LO];
+      if (conn == TICK_REFERENCE || conn == TICK_REFERENCE + 4) marks.push_back(unmodelled_cycle_q[i]);
+    end
+  endfunction
+
+  // One TICK write, taken `phase` cycles after a reference request, and an arm of a record in another
+  // bank four cycles after the write. With RESTART and the arm's timeout at one tick, the record's request
+  // falls on the second tick boundary after the arm, so the tick that the arm met is known, and it must
+  // have the new length. The tick that ended before the write must have the old one.
+  task automatic tick_trial(input int conn, input int old_tick, input int new_tick, input int phase,
+                            output bit kept_old);
+    longint marks [$];
+    longint seen [$];
+    logic [63:0] words [$];
+    longint written;
+    int count;
+    int preceding;
+    int index;
+    kept_old = 1'b0;
+    count = retx_count[TICK_REFERENCE] + retx_count[TICK_REFERENCE + 4];
+    while (retx_count[TICK_REFERENCE] + retx_count[TICK_REFERENCE + 4] == count) cycles(1);
+    tick_marks(marks);
+    wait_cycle(marks[$] + phase - 5);
+    written = write_taken_cycle;
+    model.unmodelled[conn] = 1'b1;
+    ack_watch[conn] = 1'b1;
+    fork
+      axi_write(ADDR_TICK, 32'(new_tick));
+      begin
+        wait (write_taken_cycle != written);
+        wait_cycle(write_taken_cycle + 3);
+        arm(conn, 24'd10, 2, 20);
+      end
+    join
+    written = write_taken_cycle;
+    wait_retx(conn, 1, 8);
+    cycles(16);
+
+    tick_marks(marks);
+    void'(retx_list(conn, seen, words));
+    preceding = -1;
+    index = -1;
+    foreach (marks[i]) begin
+      if (marks[i] <= written) preceding = i;
+      if (seen[0] - marks[i] >= -4 && seen[0] - marks[i] <= 4) index = i;
+    end
+    if (preceding < 1 || index < 2 || preceding + 1 >= marks.size()) begin
+      fail($sformatf("bench: TICK written at cycle %0d, the arm's request at cycle %0d is not on a reference tick",
+                     written, seen[0]));
+      return;
+    end
+    kept_old = near(marks[preceding + 1] - marks[preceding], old_tick);
+    if (!near(marks[preceding] - marks[preceding - 1], old_tick))
+      fail($sformatf("TICK %0d written at cycle %0d: the tick that ended before the write lasted %0d cycles, not %0d",
+                     new_tick, written, marks[preceding] - marks[preceding - 1], old_tick));
+    if (!near(marks[index - 1] - marks[index - 2], new_tick))
+      fail($sformatf("TICK %0d written at cycle %0d: the arm taken at cycle %0d met a tick of %0d cycles, not %0d",
+                     new_tick, written, arm_cycle[conn], marks[index - 1] - marks[index - 2], new_tick));
+    if (!near(marks[index] - marks[index - 1], new_tick))
+      fail($sformatf("TICK %0d written at cycle %0d: the tick after the arm's lasted %0d cycles", new_tick, written,
+                     marks[index] - marks[index - 1]));
+  endtask
+
+  // TICK written between 32 and 64 at every phase of the tick, in both directions
+  task automatic tick_write_timing();
+    int conn;
+    int kept [2];
+    bit kept_old;
+    write_config(ADDR_RTO, 32'h0001_0100);
+    write_config(ADDR_TICK, 32'd32);
+    model.unmodelled[TICK_REFERENCE] = 1'b1;
+    model.unmodelled[TICK_REFERENCE + 4] = 1'b1;
+    arm(TICK_REFERENCE, 24'd0, 2, 20);
+    arm(TICK_REFERENCE + 4, 24'd0, 2, 20);
+    send_wait();
+    ticks(4);
+    kept = '{0, 0};
+    for (int j = 0; j < 32; j++) begin
+      // trial records go to banks 1 to 3 in turn, so that each bank's last one has ended
+      conn = 241 + 4 * (j / 3) + j % 3;
+      if (j % 2 == 0) tick_trial(conn, 32, 64, 6 + j, kept_old);
+      else tick_trial(conn, 64, 32, 6 + 2 * j, kept_old);
+      kept[j % 2] += kept_old;
+    end
+    $display("TICK written at 16 phases each way: the tick of the write kept its old length %0d times to 64, %0d to 32",
+             kept[0], kept[1]);
+    if (kept[0] == 0 || kept[0] == 16 || kept[1] == 0 || kept[1] == 16)
+      fail("bench: the TICK writes did not land on both sides of the change");
+    retire_unmodelled(TICK_REFERENCE, 2, 4);
+    retire_unmodelled(241, 44, 1);
+    unmodelled_retx_q.delete();
+    unmodelled_cycle_q.delete();
+    write_config(ADDR_TICK, 32'd5);
+    write_config(ADDR_RTO, 32'h0004_0100);
+  endtask
+
+  // RESTART, the timeout of a path with no sample, written from 2 ticks to 12 while arms go in one a cycle
+  task automatic restart_write_timing();
+    longint seen [$];
+    logic [63:0] words [$];
+    longint written;
+    longint delay;
+    int early;
+    write_config(ADDR_RTO, 32'h0002_0100);
+    for (int c = 400; c < 414; c++) begin
+      model.unmodelled[c] = 1'b1;
+      ack_watch[c] = 1'b1;
+    end
+    fork
+      axi_write(ADDR_RTO, 32'h000C_0100);
+      for (int c = 400; c < 414; c++) begin
+        arm(c, 24'd20, 2, 20);
+        cycles(1);
+      end
+    join
+    written = write_taken_cycle;
+    for (int c = 400; c < 414; c++) wait_retx(c, 1, 20);
+    early = 0;
+    for (int c = 400; c < 414; c++) begin
+      void'(retx_list(c, seen, words));
+      delay = seen[0] - arm_cycle[c];
+      // the old 2 ticks end within 10 even behind a few crowded slots
+      if (delay <= 10 * 32) early++;
+      if (delay > 10 * 32 && delay <= 12 * 32)
+        fail($sformatf("arm at cycle %0d beside a RESTART write at cycle %0d retransmitted after %0d cycles",
+                       arm_cycle[c], written, delay));
+      if (arm_cycle[c] >= written + 4 && delay <= 10 * 32)
+        fail($sformatf("arm %0d cycles after RESTART was written from 2 ticks to 12 retransmitted after %0d cycles",
+                       arm_cycle[c] - written, delay));
+    end
+    $display("RESTART written at cycle %0d between arms at cycles %0d to %0d: %0d of them met the old value", written,
+             arm_cycle[400], arm_cycle[413], early);
+    if (early == 0) fail("bench: no arm met RESTART before its write");
+    retire_unmodelled(400, 14, 1);
+    unmodelled_retx_q.delete();
+    unmodelled_cycle_q.delete();
+    write_config(ADDR_RTO, 32'h0004_0100);
   endtask
 
   task automatic test_burst();
