@@ -3278,6 +3278,41 @@ module rel_tb;
     write_config(ADDR_RTO, 32'h0004_0100);
   endtask
 
+  // axi_rst_n at its minimum length, asserted `read_cycles` core cycles after a read address was taken: in
+  // the first two the data is still on its way, in the next two it waits for its transfer. The response is
+  // not owed, none may follow the reset, and the registers read their reset values.
+  task automatic axi_read_minimum(input int read_cycles);
+    write_config(ADDR_REORDER, 32'd60 + read_cycles);
+    axi_edge();
+    #(CORE_DRIVE);
+    axi_arvalid = 1'b1;
+    axi_araddr = ADDR_REORDER;
+    axi_rready = 1'b1;
+    do axi_edge(); while (!snap_arready);
+    #(CORE_DRIVE);
+    axi_arvalid = 1'b0;
+    cycles(read_cycles);
+    #(0.2);
+    axi_rst_n = 1'b0;
+    cycles(3);
+    axi_closed = 1'b1;
+    hold_reset(16, 0, 4'h0);
+    axi_rst_n = 1'b1;
+    model.reset_config();
+    repeat (4) axi_edge();
+    #(CORE_DRIVE);
+    axi_closed = 1'b0;
+    repeat (4) begin
+      axi_edge();
+      if (snap_rvalid) fail($sformatf("read response after axi_rst_n cut off a read %0d cycles after its address",
+                                      read_cycles));
+    end
+    read_check(ADDR_REORDER, 32'd8, "(after axi_rst_n during a read)");
+    read_check(ADDR_RTO, 32'h0040_0406, "(after axi_rst_n during a read)");
+    write_config(ADDR_TICK, 32'd32);
+    write_config(ADDR_RTO, 32'h0004_0100);
+  endtask
+
   // all resets together at their minimum lengths, then each alone, then all together again
   task automatic reset_minimum();
     fresh_start(1'b1);
@@ -3327,6 +3362,7 @@ module rel_tb;
     for (int k = 0; k < 8; k++) core_minimum(k % 4, 730 + k, 2.9 * k, 1'b1, k % 4 == 3);
 
     for (int k = 0; k < 6; k++) axi_minimum(k);
+    for (int k = 0; k < 4; k++) axi_read_minimum(k);
     for (int p = 0; p < 4; p++) send_in_order(p, 100 + p, 20, 3);
     drain();
     check_counters();
