@@ -226,7 +226,8 @@ alone (``+test=NAME``) and the sign-off run that contains it.
        back through the record FIFO (port 0 in steps of 0.7 ns, the other
        ports in 1.5 ns), ``core_rst_n`` over the same in steps of 0.8 ns,
        all resets together in 2.9 ns, and ``axi_rst_n`` over a register write
-       in steps of one core cycle
+       and over a read from its address to its data's transfer, in steps of
+       one core cycle
      - ---
      - ---
      - bench case ``reset_crossing`` (run ``reset_sweep``)
