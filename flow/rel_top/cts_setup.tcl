@@ -138,6 +138,13 @@ foreach node [clock_plan] {
   if {[lindex $site 1] > 5.0} { error "no reserved site near the trunk's $name" }
   lassign [lindex $site 0] x1 y1
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_master] clock_trunk_$name]
+  # The cell takes its row's orientation, so that its rails meet the row's. Created unmirrored, T34's two
+  # repeaters stood in mirrored rows and shorted VDD to VSS.
+  set rows [lmap row [$block getRows] {
+    expr {[[$row getBBox] yMin] == [ord::microns_to_dbu $y1] ? $row : [continue]}
+  }]
+  if {![llength $rows]} { error "no row at the trunk's $name (y = $y1 um)" }
+  $inst setOrient [[lindex $rows 0] getOrient]
   $inst setLocation [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
   $inst setPlacementStatus FIRM
   set net [odb::dbNet_create $block clock_trunk_${name}_net]
