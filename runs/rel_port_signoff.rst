@@ -195,3 +195,25 @@ with two survivors: 92, the record FIFO's write reset, as before, and 106,
 not seen in the earlier runs, ``u_event_check.checked_sample`` held at 1 in the
 logic behind ``if (head_advance)`` (``rtl/rel_event_check.sv`` line 116).
 Survivor 106 has no better test yet; it is listed as open.
+
+Run E6: the partition built again after the second repair round
+---------------------------------------------------------------
+
+The global-route stage's script gained the level option of further setup
+repair rounds (``setup_repair_rounds``), which the partition does not set,
+so it repairs once as before. The flow built it again from synthesis in a
+folder of its own at four threads (run E6). Synthesis, floorplan, clock
+tree, the shift-mode hold pass and the global route ran again. The netlist,
+``2_floorplan.odb``, ``4_2_shift.odb``, ``5_1_grt.odb``, the final database,
+the LEF and the slow Liberty view are byte for byte E5's (SHA-256). The
+clock tree stage's ``4_cts.odb`` is not, although the shift pass that
+reads it writes E5's database again; the cause was not looked for. The
+detailed route, the ECO and the views did not run again, since their inputs
+came out the same.
+
+``signoff run signoff/rel_port.toml -j 4 --record`` on commit 9fbf13d,
+with the new bench checks, ended in ``SIGNOFF PASS rel_port: 27 passed``
+(59 minutes). Setup +0.9 ps, hold +2.8 ps, power 10.79 mW, bench 16 of 16,
+gate-level simulation 24 of 24, DRC, LVS. The mutants check passed with one
+survivor, 92, the record FIFO's write reset. Survivor 106 is now killed by
+the ``wheel`` run (``runs/bench_register_writes.rst``).

@@ -674,3 +674,36 @@ without taps.
      - ---
      - 8,998
      - ``top_crossbar.rst``
+   * - T34
+     - ``rel_top``, T33's with two setup repair rounds on the route
+     - global route and repair on its parasitics (both corners); at SS
+       alone -21.3 on 22 endpoints
+     - -20.4
+     - -270
+     - +10.0
+     - 0 at the first route
+     - ---
+     - 9,017
+     - ``top_closure.rst``
+   * - T34
+     - ``rel_top``, the same
+     - detailed route, fill, extraction (one corner a session)
+     - -41.7
+     - -2,666
+     - -0.9
+     - 0
+     - 0
+     - 9,017
+     - ``top_closure.rst``
+   * - T34
+     - ``rel_top``, the same
+     - ECO with every signal net routed again on the guides (the
+       changed-net route stopped on DRT-1231); final database, one corner a
+       session
+     - -36.8
+     - -1,635
+     - +7.0
+     - 0
+     - 0
+     - 9,053
+     - ``top_closure.rst``

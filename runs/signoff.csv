@@ -18,22 +18,22 @@ rel_port,setup_slack_ns,0.000867
 rel_port,synth_cells,24866
 rel_port,timed_endpoints,28485
 rel_port,wire_length_um,169016
-rel_top,bench_bank_cancel_rate,1.004
+rel_top,bench_bank_cancel_rate,1
 rel_top,bench_mac_event_rate,0.284
-rel_top,bench_port_event_rate,0.502
-rel_top,bench_workload_end_ns,3891.9
-rel_top,bench_workload_start_ns,344.1
-rel_top,cell_area_um2,8681.98
-rel_top,core_area_um2,73986.5
-rel_top,die_area_um2,75651
+rel_top,bench_port_event_rate,0.5
+rel_top,bench_workload_end_ns,3894.6
+rel_top,bench_workload_start_ns,346.8
+rel_top,cell_area_um2,8766.62
+rel_top,core_area_um2,92212.1
+rel_top,die_area_um2,94149.9
 rel_top,excepted_endpoints,346
 rel_top,exceptions,13
-rel_top,hold_slack_ns,-0.408856
+rel_top,hold_slack_ns,-0.159203
 rel_top,max_delays_ns,0.909
 rel_top,multicycles,-1
 rel_top,period_ns,0.909
-rel_top,power_mw,169.173
-rel_top,setup_slack_ns,-61443
-rel_top,synth_cells,55230
-rel_top,timed_endpoints,39502
-rel_top,wire_length_um,1.10879e+06
+rel_top,power_mw,169.81
+rel_top,setup_slack_ns,-0.036761
+rel_top,synth_cells,57441
+rel_top,timed_endpoints,42188
+rel_top,wire_length_um,1.09802e+06

@@ -117,13 +117,6 @@ to = ["g_port[*].u_port.core_rst_n"]
 modes = ["func"]
 reason = "synchronised core reset, which reaches the partition's MAC side only through its reset and open-flag synchronisers, which the partition's own entries verify"
 
-# partition outputs
-[[crossing]]
-scheme = "static"
-from = ["g_port[*].u_port.tx_record[1]", "g_port[*].u_port.tx_record[2]", "g_port[*].u_port.tx_record[3]"]
-to = ["tx_record*"]
-reason = "reserved record bits, tied to 0 inside the partition, so its view gives them no clock"
-
 # scan
 [[crossing]]
 scheme = "other"
