@@ -11,18 +11,17 @@ set free_shift_cells_electrical 1
 # to detailed routing, as in the first route.
 set eco_route_args {-allow_congestion -congestion_iterations 10}
 
-# Cells keep their places and VT swaps stay in place (eco_keep_wiring), but every signal net is routed again on the
-# incremental route's guides (eco_route_all), the clock nets' included. Routing only the changed nets around the
-# old wiring stopped on DRT-1231 in the first and third passes of run T34, and after the second stop the router
-# ran its remaining passes without repairing anything (8,693 violations left). The named pins are reached by old
-# M2 wires that end exactly on a global-route cell boundary, 9 nm past the pin's preferred access point, so a
-# worker whose box begins at that boundary takes in the pin without an access point. On T28, routing
-# every net again from the first route's guides did not converge, but those guides held 470 overflows; T34's
-# have none. Routing the repaired database again from the start (a full global route) detoured the clock tree
-# and the long nets on T28 and stays off.
-set eco_route_all 1
+# Cells keep their places, VT swaps stay in place, and only the nets that the repair changed are routed again, around
+# the old wiring (eco_keep_wiring). In run T34 that route stopped on DRT-1231 in its first and third passes, on pins
+# that old M2 wires reach exactly on a global-route cell boundary, 9 nm past the pin's preferred access point, so that
+# a worker whose box begins at that boundary takes in the pin without an access point. Those nets are now found from
+# the first route and routed again with the changed ones (eco_edge_pins, flow/scripts/eco_edge_pins.py): 38 pins on
+# T34's first route, both stopped pins among them. The route runs its passes in one call (no checkpoint): in T34 a
+# second call after two kept passes ran 63 passes at 8,693 violations without repairing any.
+set eco_route_all 0
 set eco_full_route 0
 set eco_keep_wiring 1
+set eco_edge_pins 1
 set eco_route_checkpoint 0
 set eco_full_route_args {-allow_congestion -congestion_iterations 20}
 

@@ -187,6 +187,35 @@ if {$keep_wiring} {
   puts "eco nets: [dict size $nets] to route again, $pin_changed_nets of them for changed or moved pins on\
     unchanged cells, clock nets among them: $clock_nets"
 }
+
+# A level that keeps the old wiring may route again, ahead of time, the nets whose old wiring would stop the
+# detailed route on a pin of an untouched cell (DRT-1231, see eco_detailed_route below): flow/scripts/eco_edge_pins.py
+# lists them from the first route. Each pin is joined again so that the incremental router gives its net guides.
+set edge_nets {}
+set edge_clock_pins {}
+if {$keep_wiring && [info exists eco_edge_pins] && $eco_edge_pins} {
+  exec env EDGE_DB=$build/5_3_fill.odb EDGE_OUT=$build/6_eco_edge_pins.txt openroad -python -exit \
+    flow/scripts/eco_edge_pins.py >@ stdout 2>@ stderr
+  foreach line [split [string trim [exec cat $build/6_eco_edge_pins.txt]] "\n"] {
+    # split, not read as a list, so that the names keep the database's escapes
+    lassign [split $line " "] pin_name net_name type x y
+    if {$x eq "none"} continue
+    set iterm [$block findITerm $pin_name]
+    # a pin that the repair removed, or moved to another net, is routed again with its changed nets already
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} continue
+    set net [$iterm getNet]
+    # a clock net keeps its wiring and its balance; the route's own retry covers its pin should it stop there
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend edge_clock_pins $pin_name
+      continue
+    }
+    if {![dict exists $nets [$net getName]]} { dict set edge_nets [$net getName] $net }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco edge nets: [dict size $edge_nets] routed again ahead of time; clock pins left to the retry: $edge_clock_pins"
+  set nets [dict merge $nets $edge_nets]
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -309,6 +338,7 @@ set summary [open $build/6_eco.txt w]
 puts $summary "changed_cells [llength $changed]"
 puts $summary "rerouted_nets [dict size $nets]"
 if {$keep_wiring} {
+  puts $summary "edge_nets_rerouted [dict size $edge_nets]"
   puts $summary "swapped_in_place $swapped"
   puts $summary "nets_of_changed_pins $pin_changed_nets"
   puts $summary "unchanged_cells_moved $moved_cells"
