@@ -23,6 +23,10 @@ set eco_full_route 0
 set eco_keep_wiring 1
 set eco_edge_pins 1
 set eco_route_checkpoint 0
+
+# The repair times the nets that it changes on placement estimates (eco_estimate_changed): with none, it read T34's
+# worst path at +0.1 ps after its changes, with 693 drivers left without parasitics, and the route gave -39.0 ps.
+set eco_estimate_changed 1
 set eco_full_route_args {-allow_congestion -congestion_iterations 20}
 
 # The divided clock's hold is repaired one corner a session before this step (flow/scripts/eco_hold.tcl), since

@@ -10,6 +10,14 @@ if {[file exists $level_dir/eco_setup.tcl]} {
   source $level_dir/eco_setup.tcl
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+# A level may have the repair estimate the nets that it changes from placement (eco_estimate_changed). Without a
+# source the resizer drops a changed net's extracted parasitics and times it with none, so its repair of T34
+# read -6.5 ps where the route gave -39.0 ps, and it could not buffer (RSZ-0075). The estimate is made for every net
+# first, and the extracted parasitics are read over it.
+set estimate_changed [expr {[info exists eco_estimate_changed] && $eco_estimate_changed}]
+if {$estimate_changed} {
+  estimate_parasitics -placement
+}
 foreach corner {ss ff} {
   read_spef -corner $corner $build/5_3_fill_$corner.spef
 }
@@ -43,18 +51,22 @@ if {![info exists eco_route_args]} { set eco_route_args {} }
 # A level may route the repaired database again from the start (eco_full_route): a full global route with the
 # first route's layer settings, then detailed routing on its guides, with no old wiring kept.
 set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
-if {!$full_route} {
+# With the estimate, the incremental route starts after the repair (below), since while it runs the resizer times
+# changed nets on its routes, which stopped the repair (GRT-0703).
+if {!$full_route && !$estimate_changed} {
   global_route -start_incremental {*}$eco_route_args
 }
 
 # The shift pass's nets were made in another session, so the incremental router would skip them: each pin of its
 # cells is joined again here to mark the nets. The functional repair cannot see why those cells are there, so they
 # are held.
+# With the estimate they are marked after the repair instead, since joining pins again here leaves the estimator
+# in a state that it refuses (EST-0104).
 foreach name $shift_changed {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$net eq "NULL" || [$net isSpecial] || $estimate_changed} continue
     $iterm disconnect
     $iterm connect $net
   }
@@ -186,6 +198,25 @@ if {$keep_wiring} {
   puts "eco cells: [llength $changed] new or resized, $swapped swapped in place, $moved_cells others moved"
   puts "eco nets: [dict size $nets] to route again, $pin_changed_nets of them for changed or moved pins on\
     unchanged cells, clock nets among them: $clock_nets"
+}
+
+# The incremental route that starts only now is given every net to route again by joining its pins anew, the held
+# cells and nets freed for it.
+if {!$full_route && $estimate_changed} {
+  global_route -start_incremental {*}$eco_route_args
+  dict for {name net} $nets {
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set held_inst [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $held_inst
+    }
+    $net setDoNotTouch $held_net
+  }
 }
 
 # A level that keeps the old wiring may route again, ahead of time, the nets whose old wiring would stop the
