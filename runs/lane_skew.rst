@@ -2,8 +2,8 @@ Lane skew at the MAC pins
 =========================
 
 This record is written by ``scripts/lane_skew.tcl`` (``make lane-skew``) for
-run T28 of the top and run E3 of the partition, at commit
-``08d9418b2e71``. It is regenerated rather than edited.
+run T35 of the top and run E6 of the partition, at commit
+``e27e216a43a7``. It is regenerated rather than edited.
 
 Each corner is timed in its own OpenSTA session on both levels' final
 netlists, with the top's extracted parasitics and the partition's read once
@@ -27,60 +27,60 @@ Insertion is the late arrival of ``rx_fclkN`` at those flops.
      - hold slack (bit)
    * - 0
      - SS
-     - 133.9
-     - 143.5
-     - 9.7
-     - +891.2 (``rx_event0[61]``)
-     - +40.3 (``rx_event0[36]``)
-   * - 0
-     - FF
-     - 76.3
-     - 86.0
-     - 9.6
-     - +910.2 (``rx_event0[54]``)
-     - +45.9 (``rx_event0[36]``)
-   * - 1
-     - SS
-     - 135.3
-     - 144.8
-     - 9.8
-     - +891.9 (``rx_event1[61]``)
-     - +39.4 (``rx_event1[36]``)
-   * - 1
-     - FF
-     - 77.0
-     - 86.8
-     - 9.7
-     - +910.6 (``rx_event1[54]``)
-     - +45.3 (``rx_event1[36]``)
-   * - 2
-     - SS
-     - 134.7
-     - 144.2
-     - 9.6
-     - +891.6 (``rx_event2[61]``)
-     - +40.1 (``rx_event2[36]``)
-   * - 2
-     - FF
-     - 76.6
-     - 86.4
-     - 9.6
-     - +910.2 (``rx_event2[54]``)
-     - +45.8 (``rx_event2[36]``)
-   * - 3
-     - SS
-     - 134.2
+     - 134.3
      - 143.8
-     - 9.6
-     - +891.4 (``rx_event3[61]``)
-     - +40.1 (``rx_event3[36]``)
-   * - 3
+     - 9.7
+     - +891.5 (``rx_event0[61]``)
+     - +40.1 (``rx_event0[36]``)
+   * - 0
      - FF
      - 76.5
      - 86.3
+     - 9.6
+     - +910.4 (``rx_event0[54]``)
+     - +45.7 (``rx_event0[36]``)
+   * - 1
+     - SS
+     - 134.0
+     - 143.5
      - 9.7
-     - +910.4 (``rx_event3[54]``)
-     - +45.7 (``rx_event3[36]``)
+     - +891.2 (``rx_event1[61]``)
+     - +40.3 (``rx_event1[36]``)
+   * - 1
+     - FF
+     - 76.3
+     - 86.1
+     - 9.6
+     - +910.2 (``rx_event1[54]``)
+     - +45.9 (``rx_event1[36]``)
+   * - 2
+     - SS
+     - 134.1
+     - 143.6
+     - 9.7
+     - +891.3 (``rx_event2[61]``)
+     - +40.2 (``rx_event2[36]``)
+   * - 2
+     - FF
+     - 76.4
+     - 86.2
+     - 9.6
+     - +910.4 (``rx_event2[54]``)
+     - +45.7 (``rx_event2[36]``)
+   * - 3
+     - SS
+     - 134.0
+     - 143.6
+     - 9.6
+     - +891.2 (``rx_event3[61]``)
+     - +40.3 (``rx_event3[36]``)
+   * - 3
+     - FF
+     - 76.3
+     - 86.1
+     - 9.6
+     - +910.2 (``rx_event3[54]``)
+     - +45.9 (``rx_event3[36]``)
 
 The setup and hold slacks are taken against the MAC's budget of
 640 ps and 90 ps after the ``rx_fclkN`` edge at the pins.
@@ -98,60 +98,60 @@ The setup and hold slacks are taken against the MAC's budget of
      - hold slack
    * - 0
      - SS
-     - 226.0 to 264.9
-     - -23.9 (``tx_record0[19]``)
-     - +37.1 (``tx_record0[6]``)
-     - +14.9
-     - +28.1
+     - 226.1 to 265.0
+     - -23.8 (``tx_record0[19]``)
+     - +37.3 (``tx_record0[6]``)
+     - +14.7
+     - +28.2
    * - 0
      - FF
-     - 133.3 to 154.4
+     - 133.4 to 154.5
      - -15.3 (``tx_record0[23]``)
-     - +20.3 (``tx_record0[6]``)
+     - +20.4 (``tx_record0[6]``)
+     - +31.6
+     - +36.7
+   * - 1
+     - SS
+     - 225.8 to 264.7
+     - -23.9 (``tx_record1[19]``)
+     - +37.2 (``tx_record1[6]``)
+     - +14.8
+     - +28.1
+   * - 1
+     - FF
+     - 133.2 to 154.3
+     - -15.3 (``tx_record1[23]``)
+     - +20.3 (``tx_record1[6]``)
      - +31.7
      - +36.7
-   * - 1
-     - SS
-     - 227.7 to 266.8
-     - -24.1 (``tx_record1[19]``)
-     - +36.9 (``tx_record1[6]``)
-     - +15.1
-     - +27.9
-   * - 1
-     - FF
-     - 134.2 to 155.4
-     - -15.3 (``tx_record1[23]``)
-     - +20.2 (``tx_record1[6]``)
-     - +31.8
-     - +36.7
    * - 2
      - SS
-     - 227.5 to 266.5
-     - -24.2 (``tx_record2[19]``)
-     - +36.8 (``tx_record2[6]``)
-     - +15.2
-     - +27.8
+     - 226.0 to 264.9
+     - -23.8 (``tx_record2[19]``)
+     - +37.2 (``tx_record2[6]``)
+     - +14.8
+     - +28.2
    * - 2
      - FF
-     - 134.1 to 155.2
+     - 133.4 to 154.5
      - -15.3 (``tx_record2[23]``)
-     - +20.1 (``tx_record2[6]``)
-     - +31.9
+     - +20.3 (``tx_record2[6]``)
+     - +31.7
      - +36.7
    * - 3
      - SS
-     - 226.2 to 265.1
-     - -23.8 (``tx_record3[19]``)
+     - 225.9 to 264.8
+     - -23.9 (``tx_record3[19]``)
      - +37.1 (``tx_record3[6]``)
      - +14.9
-     - +28.2
+     - +28.1
    * - 3
      - FF
-     - 133.5 to 154.6
-     - -15.3 (``tx_record3[23]``)
-     - +20.3 (``tx_record3[6]``)
-     - +31.7
-     - +36.7
+     - 133.3 to 154.4
+     - -15.4 (``tx_record3[23]``)
+     - +20.2 (``tx_record3[6]``)
+     - +31.8
+     - +36.6
 
 A change before the edge is negative. The check keeps 8 ps of
 ``tx_fclkN`` uncertainty out of the 60 ps window and credits the clock path

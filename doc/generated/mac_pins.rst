@@ -1,4 +1,4 @@
-.. list-table:: MAC pins on the south edge (run T28), x in um from the west edge
+.. list-table:: MAC pins on the south edge (run T35), x in um from the west edge
    :header-rows: 1
    :widths: 8 26 12 10 14 14 16
 
@@ -13,140 +13,140 @@
      - ``rx_fclk0``
      - input
      - M5
-     - 80.748
-     - 80.748
+     - 73.356
+     - 73.356
      - ---
    * - 0
      - ``rx_rst_n0``
      - input
      - M5
-     - 135.276
-     - 135.276
+     - 127.884
+     - 127.884
      - ---
    * - 0
      - ``rx_event0[71:0]``
      - input
      - M5
-     - 27.756
-     - 133.740
+     - 20.364
+     - 126.444
      - bit 0 west
    * - 0
      - ``tx_fclk0``
      - output
      - M5
-     - 147.180
-     - 147.180
+     - 139.788
+     - 139.788
      - ---
    * - 0
      - ``tx_record0[39:0]``
      - output
      - M5
-     - 136.236
-     - 158.028
+     - 128.940
+     - 151.980
      - bit 0 west
    * - 1
      - ``rx_fclk1``
      - input
      - M5
-     - 262.572
-     - 262.572
+     - 319.212
+     - 319.212
      - ---
    * - 1
      - ``rx_rst_n1``
      - input
      - M5
-     - 317.100
-     - 317.100
+     - 373.740
+     - 373.740
      - ---
    * - 1
      - ``rx_event1[71:0]``
      - input
      - M5
-     - 209.580
-     - 315.660
+     - 266.220
+     - 372.204
      - bit 0 west
    * - 1
      - ``tx_fclk1``
      - output
      - M5
-     - 329.004
-     - 329.004
+     - 385.644
+     - 385.644
      - ---
    * - 1
      - ``tx_record1[39:0]``
      - output
      - M5
-     - 318.156
-     - 339.948
+     - 374.700
+     - 396.492
      - bit 0 west
    * - 2
      - ``rx_fclk2``
      - input
      - M5
-     - 396.108
-     - 396.108
+     - 452.652
+     - 452.652
      - ---
    * - 2
      - ``rx_rst_n2``
      - input
      - M5
-     - 450.636
-     - 450.636
+     - 507.180
+     - 507.180
      - ---
    * - 2
      - ``rx_event2[71:0]``
      - input
      - M5
-     - 343.116
-     - 449.100
+     - 399.660
+     - 505.740
      - bit 0 west
    * - 2
      - ``tx_fclk2``
      - output
      - M5
-     - 462.540
-     - 462.540
+     - 519.084
+     - 519.084
      - ---
    * - 2
      - ``tx_record2[39:0]``
      - output
      - M5
-     - 451.596
-     - 473.388
+     - 397.932
+     - 530.028
      - bit 0 west
    * - 3
      - ``rx_fclk3``
      - input
      - M5
-     - 577.932
-     - 577.932
+     - 698.508
+     - 698.508
      - ---
    * - 3
      - ``rx_rst_n3``
      - input
      - M5
-     - 632.460
-     - 632.460
+     - 753.036
+     - 753.036
      - ---
    * - 3
      - ``rx_event3[71:0]``
      - input
      - M5
-     - 524.940
-     - 631.020
+     - 645.516
+     - 751.500
      - bit 0 west
    * - 3
      - ``tx_fclk3``
      - output
      - M5
-     - 644.364
-     - 644.364
+     - 764.940
+     - 764.940
      - ---
    * - 3
      - ``tx_record3[39:0]``
      - output
      - M5
-     - 633.516
-     - 655.308
+     - 643.692
+     - 775.788
      - bit 0 west
 

@@ -1,4 +1,4 @@
-.. list-table:: Receive window at the pins (ps from the ``rx_fclkN`` rising edge, runs T28 and E3)
+.. list-table:: Receive window at the pins (ps from the ``rx_fclkN`` rising edge, runs T35 and E6)
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -10,50 +10,50 @@
      - hold margin
    * - 0
      - SS
-     - 68.8
-     - 49.7
-     - +891.2
-     - +40.3
+     - 68.5
+     - 49.9
+     - +891.5
+     - +40.1
    * - 0
-     - FF
-     - 49.8
-     - 44.1
-     - +910.2
-     - +45.9
-   * - 1
-     - SS
-     - 68.1
-     - 50.6
-     - +891.9
-     - +39.4
-   * - 1
-     - FF
-     - 49.4
-     - 44.7
-     - +910.6
-     - +45.3
-   * - 2
-     - SS
-     - 68.4
-     - 49.9
-     - +891.6
-     - +40.1
-   * - 2
-     - FF
-     - 49.8
-     - 44.2
-     - +910.2
-     - +45.8
-   * - 3
-     - SS
-     - 68.6
-     - 49.9
-     - +891.4
-     - +40.1
-   * - 3
      - FF
      - 49.6
      - 44.3
      - +910.4
      - +45.7
+   * - 1
+     - SS
+     - 68.8
+     - 49.7
+     - +891.2
+     - +40.3
+   * - 1
+     - FF
+     - 49.8
+     - 44.1
+     - +910.2
+     - +45.9
+   * - 2
+     - SS
+     - 68.7
+     - 49.8
+     - +891.3
+     - +40.2
+   * - 2
+     - FF
+     - 49.6
+     - 44.3
+     - +910.4
+     - +45.7
+   * - 3
+     - SS
+     - 68.8
+     - 49.7
+     - +891.2
+     - +40.3
+   * - 3
+     - FF
+     - 49.8
+     - 44.1
+     - +910.2
+     - +45.9
 

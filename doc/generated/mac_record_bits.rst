@@ -1,4 +1,4 @@
-.. list-table:: Change of each record bit (ps from the ``tx_fclkN`` rising edge, worst of the four ports, runs T28 and E3)
+.. list-table:: Change of each record bit (ps from the ``tx_fclkN`` rising edge, worst of the four ports, runs T35 and E6)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -8,184 +8,184 @@
      - FF earliest
      - FF latest
    * - 39
-     - -12.6
-     - +22.7
-     - -8.2
-     - +10.6
+     - -12.1
+     - +22.9
+     - -8.0
+     - +10.7
    * - 38
-     - -5.9
-     - +31.6
-     - -4.2
-     - +15.5
+     - -5.1
+     - +32.0
+     - -3.9
+     - +15.7
    * - 37
-     - -20.2
-     - +17.1
-     - -12.3
+     - -19.9
+     - +17.0
+     - -12.2
      - +6.0
    * - 36
-     - -19.3
-     - +18.1
-     - -12.0
-     - +6.4
+     - -19.0
+     - +18.0
+     - -11.9
+     - +6.3
    * - 35
-     - -19.9
-     - +17.5
-     - -12.2
-     - +6.1
-   * - 34
-     - -21.6
-     - +15.2
-     - -13.3
-     - +4.9
-   * - 33
-     - -20.8
-     - +16.2
-     - -13.0
-     - +5.2
-   * - 32
-     - -20.6
+     - -19.6
      - +17.3
+     - -12.1
+     - +6.0
+   * - 34
+     - -21.3
+     - +15.8
+     - -13.2
+     - +5.2
+   * - 33
+     - -20.5
+     - +16.8
      - -12.9
      - +5.5
+   * - 32
+     - -20.3
+     - +16.4
+     - -12.9
+     - +5.1
    * - 31
-     - -22.6
-     - +15.5
-     - -14.1
-     - +4.6
-   * - 30
-     - -19.6
-     - +17.8
-     - -12.7
-     - +5.3
-   * - 29
      - -22.3
-     - +14.8
+     - +14.0
+     - -14.0
+     - +3.9
+   * - 30
+     - -19.5
+     - +17.2
+     - -12.8
+     - +5.1
+   * - 29
+     - -22.1
+     - +14.1
      - -14.2
-     - +3.8
+     - +3.6
    * - 28
-     - -23.2
-     - +14.7
-     - -14.8
-     - +3.7
+     - -22.9
+     - +13.2
+     - -14.7
+     - +2.9
    * - 27
-     - -23.3
+     - -23.1
      - +12.8
-     - -15.1
+     - -15.0
      - +2.5
    * - 26
-     - -19.9
-     - +16.7
+     - -19.7
+     - +17.2
      - -13.5
-     - +4.1
+     - +4.3
    * - 25
-     - -20.7
+     - -20.4
      - +15.7
      - -14.0
      - +3.5
    * - 24
-     - -22.5
+     - -22.2
      - +13.8
-     - -15.0
+     - -14.9
      - +2.6
    * - 23
      - -22.8
-     - +13.2
-     - -15.3
+     - +13.1
+     - -15.4
      - +2.0
    * - 22
      - -21.9
-     - +15.0
+     - +14.1
      - -14.5
-     - +3.3
+     - +3.0
    * - 21
-     - -22.9
-     - +13.3
+     - -22.7
+     - +13.4
      - -14.8
-     - +2.8
+     - +2.9
    * - 20
-     - -20.8
+     - -20.5
      - +15.9
-     - -13.4
+     - -13.3
      - +4.5
    * - 19
-     - -24.2
+     - -23.9
      - +11.1
-     - -15.2
+     - -15.1
      - +2.4
    * - 18
-     - -20.5
+     - -20.3
      - +16.3
-     - -12.7
+     - -12.6
      - +5.4
    * - 17
-     - -19.5
-     - +17.9
+     - -19.2
+     - +17.7
      - -11.9
-     - +6.5
+     - +6.4
    * - 16
-     - -17.3
-     - +20.8
+     - -17.2
+     - +20.2
      - -10.4
-     - +8.4
+     - +8.1
    * - 15
-     - -18.2
-     - +19.2
+     - -18.1
+     - +20.6
      - -10.7
-     - +7.9
+     - +8.5
    * - 14
-     - -17.3
-     - +20.4
+     - -17.1
+     - +20.7
      - -10.2
-     - +8.4
+     - +8.6
    * - 13
-     - -17.9
-     - +20.0
+     - -17.7
+     - +19.8
      - -10.2
-     - +8.7
+     - +8.6
    * - 12
-     - -16.6
-     - +21.5
+     - -16.4
+     - +21.7
      - -9.5
-     - +9.4
+     - +9.5
    * - 11
-     - -18.5
-     - +19.4
+     - -18.3
+     - +19.2
      - -10.3
-     - +8.7
+     - +8.5
    * - 10
-     - -3.2
-     - +35.0
-     - -1.6
-     - +18.7
-   * - 9
-     - -3.1
+     - -2.7
      - +35.2
      - -1.4
+     - +18.8
+   * - 9
+     - -2.5
+     - +35.4
+     - -1.1
      - +19.0
    * - 8
-     - -1.5
-     - +37.1
+     - -0.8
+     - +37.3
+     - -0.3
+     - +20.0
+   * - 7
+     - -2.5
+     - +35.5
+     - -1.1
+     - +19.3
+   * - 6
+     - -0.7
+     - +37.3
+     - -0.2
+     - +20.4
+   * - 5
+     - -1.7
+     - +36.4
      - -0.5
      - +19.9
-   * - 7
-     - -3.1
-     - +35.2
-     - -1.3
-     - +19.2
-   * - 6
-     - -1.3
-     - +37.1
-     - -0.4
-     - +20.3
-   * - 5
-     - -2.4
-     - +36.2
-     - -0.8
-     - +19.8
    * - 4
-     - -3.4
-     - +35.0
-     - -1.3
+     - -2.7
+     - +35.2
+     - -1.0
      - +19.3
    * - 3
      - constant 0
@@ -203,8 +203,8 @@
      - constant 0
      - ---
    * - 0
-     - -8.7
-     - +28.5
-     - -4.2
+     - -8.0
+     - +28.6
+     - -3.9
      - +16.1
 

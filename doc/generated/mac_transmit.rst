@@ -1,4 +1,4 @@
-.. list-table:: Record window at the pins (ps from the ``tx_fclkN`` rising edge, runs T28 and E3)
+.. list-table:: Record window at the pins (ps from the ``tx_fclkN`` rising edge, runs T35 and E6)
    :header-rows: 1
    :widths: 8 8 16 22 22 12 12
 
@@ -11,58 +11,58 @@
      - hold margin
    * - 0
      - SS
-     - 226.0 to 264.9
-     - -23.9 (``tx_record0[19]``)
-     - +37.1 (``tx_record0[6]``)
-     - +14.9
-     - +28.1
+     - 226.1 to 265.0
+     - -23.8 (``tx_record0[19]``)
+     - +37.3 (``tx_record0[6]``)
+     - +14.7
+     - +28.2
    * - 0
      - FF
-     - 133.3 to 154.4
+     - 133.4 to 154.5
      - -15.3 (``tx_record0[23]``)
-     - +20.3 (``tx_record0[6]``)
+     - +20.4 (``tx_record0[6]``)
+     - +31.6
+     - +36.7
+   * - 1
+     - SS
+     - 225.8 to 264.7
+     - -23.9 (``tx_record1[19]``)
+     - +37.2 (``tx_record1[6]``)
+     - +14.8
+     - +28.1
+   * - 1
+     - FF
+     - 133.2 to 154.3
+     - -15.3 (``tx_record1[23]``)
+     - +20.3 (``tx_record1[6]``)
      - +31.7
      - +36.7
-   * - 1
-     - SS
-     - 227.7 to 266.8
-     - -24.1 (``tx_record1[19]``)
-     - +36.9 (``tx_record1[6]``)
-     - +15.1
-     - +27.9
-   * - 1
-     - FF
-     - 134.2 to 155.4
-     - -15.3 (``tx_record1[23]``)
-     - +20.2 (``tx_record1[6]``)
-     - +31.8
-     - +36.7
    * - 2
      - SS
-     - 227.5 to 266.5
-     - -24.2 (``tx_record2[19]``)
-     - +36.8 (``tx_record2[6]``)
-     - +15.2
-     - +27.8
+     - 226.0 to 264.9
+     - -23.8 (``tx_record2[19]``)
+     - +37.2 (``tx_record2[6]``)
+     - +14.8
+     - +28.2
    * - 2
      - FF
-     - 134.1 to 155.2
+     - 133.4 to 154.5
      - -15.3 (``tx_record2[23]``)
-     - +20.1 (``tx_record2[6]``)
-     - +31.9
+     - +20.3 (``tx_record2[6]``)
+     - +31.7
      - +36.7
    * - 3
      - SS
-     - 226.2 to 265.1
-     - -23.8 (``tx_record3[19]``)
+     - 225.9 to 264.8
+     - -23.9 (``tx_record3[19]``)
      - +37.1 (``tx_record3[6]``)
      - +14.9
-     - +28.2
+     - +28.1
    * - 3
      - FF
-     - 133.5 to 154.6
-     - -15.3 (``tx_record3[23]``)
-     - +20.3 (``tx_record3[6]``)
-     - +31.7
-     - +36.7
+     - 133.3 to 154.4
+     - -15.4 (``tx_record3[23]``)
+     - +20.2 (``tx_record3[6]``)
+     - +31.8
+     - +36.6
 

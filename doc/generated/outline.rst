@@ -1,4 +1,4 @@
-.. list-table:: Outline and partitions (run T28), in um
+.. list-table:: Outline and partitions (run T35), in um
    :header-rows: 1
    :widths: 28 14 14 14 14 16
 
@@ -11,37 +11,37 @@
    * - die
      - 0.000
      - 0.000
-     - 657.720
-     - 115.020
+     - 778.356
+     - 120.960
      - R0
    * - core
      - 1.080
      - 1.080
-     - 656.640
-     - 113.940
+     - 777.276
+     - 119.880
      - ---
    * - ``g_port[0].u_port``
-     - 25.920
+     - 18.576
      - 4.320
-     - 159.408
+     - 152.064
      - 59.400
      - R0
    * - ``g_port[1].u_port``
-     - 207.792
+     - 264.384
      - 4.320
-     - 341.280
+     - 397.872
      - 59.400
      - R0
    * - ``g_port[2].u_port``
-     - 341.280
+     - 397.872
      - 4.320
-     - 474.768
+     - 531.360
      - 59.400
      - R0
    * - ``g_port[3].u_port``
-     - 523.152
+     - 643.680
      - 4.320
-     - 656.640
+     - 777.168
      - 59.400
      - R0
 

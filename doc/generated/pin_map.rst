@@ -1,4 +1,4 @@
-.. list-table:: Signal pins by edge (run T28), places in um along the edge from the south-west corner
+.. list-table:: Signal pins by edge (run T35), places in um along the edge from the south-west corner
    :header-rows: 1
    :widths: 12 30 10 12 18 18
 
@@ -9,57 +9,57 @@
      - from
      - to
    * - north
-     - ``core_rst_n``
-     - 1
-     - M5
-     - 320.364
-     - 320.364
-   * - north
      - ``te_*``
      - 132
      - M5
-     - 320.460
-     - 407.916
+     - 387.852
+     - 464.556
    * - north
      - ``core_clk``
      - 1
      - M5
-     - 408.012
-     - 408.012
+     - 390.156
+     - 390.156
+   * - north
+     - ``core_rst_n``
+     - 1
+     - M5
+     - 398.796
+     - 398.796
    * - south
      - ``rx_*0``, ``tx_*0``
      - 115
      - M5
-     - 27.756
-     - 158.028
+     - 20.364
+     - 151.980
    * - south
      - ``rx_*1``, ``tx_*1``
      - 115
      - M5
-     - 209.580
-     - 339.948
+     - 266.220
+     - 396.492
    * - south
      - ``rx_*2``, ``tx_*2``
      - 115
      - M5
-     - 343.116
-     - 473.388
+     - 397.932
+     - 530.028
    * - south
      - ``rx_*3``, ``tx_*3``
      - 115
      - M5
-     - 524.940
-     - 655.308
+     - 643.692
+     - 775.788
    * - west
      - ``axi_*``
      - 116
      - M4
-     - 56.652
-     - 114.156
+     - 49.452
+     - 120.108
    * - west
      - ``scan_*``
      - 42
      - M4
-     - 59.340
-     - 112.908
+     - 49.932
+     - 118.860
 

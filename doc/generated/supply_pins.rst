@@ -1,4 +1,4 @@
-.. list-table:: Supply pins (run T28), in um
+.. list-table:: Supply pins (run T35), in um
    :header-rows: 1
    :widths: 8 10 8 8 10 10 12 12 22
 
@@ -13,20 +13,20 @@
      - y
    * - ``VSS``
      - ground
-     - 31
+     - 108
      - M7
      - 0.544
-     - 21.600
+     - 7.200
      - 5.080
-     - 653.080
-     - 1.071 to 113.949
+     - 775.480
+     - 1.071 to 119.889
    * - ``VDD``
      - power
-     - 31
+     - 108
      - M7
      - 0.544
-     - 21.600
+     - 7.200
      - 5.816
-     - 653.816
-     - 1.071 to 113.949
+     - 776.216
+     - 1.071 to 119.889
 
