@@ -59,17 +59,30 @@ flow_steps() {
 
 flow_steps &
 
-# the two levels' bench, coverage and mutants side by side, since they take most of the time
+# A signoff run builds its testbenches one at a time, so each level's bench, coverage and mutants go to runs of
+# their own, all six side by side. The mutants runs take more cores for the simulations that follow their build.
+function_run() {
+  local level=$1 part=$2 jobs=$3 checks=$4
+  verdict_ok signoff run signoff/$level.toml -j $jobs --only $checks --out build/signoff/ci_${level}_$part \
+    >build/ci/${level}_$part.out 2>&1
+  echo $? >build/ci/${level}_$part.rc
+}
+
 for level in rel_top rel_port; do
-  ( verdict_ok signoff run signoff/$level.toml -j 4 --only lock,design,bench,coverage,mutants \
-      --out build/signoff/ci_${level}_function >build/ci/${level}_function.out 2>&1
-    echo $? >build/ci/${level}_function.rc ) &
+  function_run $level bench 3 lock,design,bench &
+  function_run $level coverage 3 coverage &
+  function_run $level mutants 6 mutants &
 done
 wait
 
+# a level's function step passes when all three of its runs do
 function_result() {
-  cat build/ci/$1_function.out
-  [ "$(cat build/ci/$1_function.rc)" = 0 ]
+  local status=0
+  for part in bench coverage mutants; do
+    cat build/ci/$1_$part.out
+    [ "$(cat build/ci/$1_$part.rc 2>/dev/null)" = 0 ] || status=1
+  done
+  return $status
 }
 
 # a step that ran in the background, judged from its status and time
