@@ -54,9 +54,9 @@ each slot. The top's bench build at ``-j 3``:
      - 10 files, 12.3 MB
      - 195
      - 1.3
-   * - 13 others
+   * - 9 others
      - runtime library, precompiled headers, slow classes
-     - 0.6 to 8 each
+     - 0.6 to 7.6 each
      -
 
 ``Vbench_rel_tb__7.cpp`` is one source file, which stood alone at ``-j 3``
@@ -194,7 +194,8 @@ the 1,407 s measured, so it is about 12% optimistic.
    * - 4, 4, 4
      - 758
 
-The top's mutants run is the last to finish in every case. These figures
+The top's mutants run is the last to finish, except at ``-j 2``, where the
+coverage runs are. These figures
 use the CPU times of builds at ``-j 3``. The partition's three runs side by
 side took 291 CPU s more than one at a time, which is put down to the
 mutants build's six groups. With that added to both mutants builds, 3, 3
