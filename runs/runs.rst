@@ -707,3 +707,36 @@ without taps.
      - 0
      - 9,053
      - ``top_closure.rst``
+   * - T35
+     - ``rel_top``, T34's placement; trunk buffers in their rows'
+       orientation, three setup repair rounds on the route
+     - global route and repair on its parasitics (both corners)
+     - -22.9
+     - -310
+     - +10.0
+     - 0 at the first route
+     - ---
+     - 9,030
+     - ``top_closure_t35.rst``
+   * - T35
+     - ``rel_top``, the same
+     - detailed route, fill, extraction (one corner a session)
+     - -76.3
+     - -2,055
+     - -2.9
+     - 0
+     - 0
+     - 9,030
+     - ``top_closure_t35.rst``
+   * - T35
+     - ``rel_top``, the same
+     - ECO routing only the changed nets and the edge nets around the old
+       wiring, changed nets timed on placement estimates; final database,
+       one corner a session
+     - -45.5
+     - -1,191
+     - +8.9
+     - 0
+     - 0
+     - 9,090
+     - ``top_closure_t35.rst``

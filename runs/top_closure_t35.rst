@@ -1,0 +1,265 @@
+Top closure: incremental ECO and the MAC side's test clock (run T35)
+=====================================================================
+
+T35 is T34's RTL, floorplan and placement, built again from the clock tree
+on (commits 7a8c80e to e27e216, build with the partition of run E6). Four
+changes went in:
+
+* each ``core_clk`` trunk buffer takes its row's orientation
+  (``flow/rel_top/cts_setup.tcl``), after T34's two repeaters shorted VDD to
+  VSS in mirrored rows;
+* three setup repair rounds on the global route instead of two;
+* the shift constraints give the MAC side's test clock a source latency
+  (below);
+* the ECO routes only the nets that it changed, around the old wiring, and
+  times them on placement estimates (below).
+
+Tree and global route
+---------------------
+
+A probe over ``4_cts.odb`` (OpenROAD's Python database interface, outside
+the flow) compared each trunk, feed and padding buffer with its row: none
+stands against its row's orientation. The same probe finds T34's two
+repeaters (R0 in MX rows at y = 98.55 um).
+
+The first route has no overflow (1,258,539 um). The rounds, both corners
+loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - start (ps)
+     - end (ps)
+     - endpoints left
+   * - 1
+     - -211.2
+     - -19.4
+     - 25
+   * - 2
+     - -34.2
+     - -17.0
+     - 7
+   * - 3
+     - -27.9
+     - -16.9
+     - 7
+
+The third round gained 0.04 ps; the rounds stay at three only because no
+run has tried two since. Hold repair inserted 460 buffers (+10.0 ps at FF).
+The stage's report gives ``core_clk`` setup -22.9 ps (TNS -310.3 ps).
+Detailed routing took 28 minutes at eight threads with no violation and no
+antenna. Extracted at SS alone, ``5_3_fill`` misses by -76.3 ps (TNS
+-2,055 ps), worst bank 3's ``ret_valid`` to the return bus register
+``ret_valid[0]``, which had +6.9 ps on the route's parasitics; at FF alone
+``core_clk`` hold is -2.9 ps.
+
+ECO: the old wiring kept
+------------------------
+
+The nets whose old M2 wires end on a worker edge past their pin's access
+point, the cause of T34's DRT-1231 stops, are now listed from the first
+route by ``flow/scripts/eco_edge_pins.py`` and routed again with the changed
+nets. Against the bound of 6,968 pins that T34's probe gave, only pins
+touched by a wire exactly on a global-route cell boundary count:
+
+.. code-block:: text
+
+   eco edge pins: 237986 pins touched by wiring, 38 held by a worker edge without an access point, 4649 without any access point recorded
+
+Both of T34's stopped pins are among the 38. The 4,649 pins without access
+points are SRAM and partition pins, which the router reaches otherwise. On
+T34's filled database (a copy, outside the flow, at four threads) the route
+around the old wiring then finished in five passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10478.
+   [INFO DRT-0199]   Number of violations = 486.
+   [INFO DRT-0199]   Number of violations = 282.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+
+That ECO, with 1,380 nets routed again, gave -39.0 ps at SS after
+extraction, no better than T34's route of every net (-36.8 ps), although its
+repair had read -6.5 ps. A probe that stopped the same ECO after its repair
+found why:
+
+.. code-block:: text
+
+   worst slack max -6.5
+   Found 693 unannotated drivers.
+   Found 324 partially unannotated drivers.
+
+With no parasitics source set, the resizer drops a changed net's extracted
+parasitics and times it with none, so each changed net looks faster than it
+is. The repair read T34's worst path (bank 1's ``s3_base[1]`` to
+``s2_distance[23]``) at +0.1 ps after its changes; routed, it was -39.0 ps.
+Without a source the repair could not buffer either (``RSZ-0075
+makeBufferedNet failed``, 248 times).
+
+The top's ECO now estimates every net from placement first and reads the
+extracted parasitics over the estimate (``eco_estimate_changed`` in
+``flow/rel_top/eco_setup.tcl``), so a changed net is timed on its placement
+estimate. Two attempts stopped on the way: with the incremental route
+already started, the resizer timed changed nets on its routes and stopped
+(``GRT-0703``), and joining the shift pass's pins again before the repair
+left the estimator in a state that it refused (``EST-0104``). The
+incremental route now starts after the repair and is given every changed
+net by joining its pins again. The partition sets none of these options, so
+its ECO is unchanged.
+
+On T34's copy this ECO reached -28.3 ps at SS (TNS -553.0 ps) after the
+route and extraction, against -39.0 ps (TNS -1,673.5 ps) without the
+estimate; hold was +7.3 ps at FF.
+
+.. list-table:: ECO of T35
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - cells new or resized
+     - 668 (44 VT swaps kept in place)
+   * - nets routed again
+     - 1,385, of them 33 edge nets and 15 clock leaf nets whose flops were
+       resized
+   * - repair's own reading
+     - -76.3 ps to +0.2 ps, 5 buffers removed, 74 resized, 4 inserted,
+       32 pin swaps, no ``RSZ-0075``
+   * - nets left unwired by the incremental route
+     - 442, routed after a full global route
+   * - router and antenna violations
+     - 0 and 0
+
+The 442 unwired nets are new: T34's ECO had 18, all of the shift pass. The
+incremental route started after the repair does not take up every net that
+the repair made, although each was joined again; they were routed on a full
+global route's guides, which keeps the other nets' wiring. This was not
+looked into further.
+
+Final timing
+------------
+
+.. list-table:: Extracted, one corner a session (``6_final.corner_*.txt``)
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` setup (ps)
+     - ``core_clk`` hold (ps)
+     - ``axi_clk`` setup, hold (ps)
+   * - SS
+     - -45.5 (TNS -1,191.1)
+     - +11.8
+     - +139.9, +20.8
+   * - FF
+     - +133.9
+     - +8.9
+     - +345.0, ---
+
+The repair's +0.2 ps became -45.5 ps: placement estimates still miss the
+detours of the route, most on the long return-bus nets. 93 endpoints miss
+at SS: 67 in bank 1, 16 in bank 2, one in bank 0, six on the return bus
+register ``bank_ret_expected``, one ``ret_valid[0]`` and two partition 3
+pins fed by the ``cfg_reorder`` copies. The classes, read with
+``report_checks`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+     - launch clock (ps)
+     - capture clock (ps)
+   * - bank 3 ``ret_valid`` to ``ret_valid[0]``
+     - -45.5
+     - 435.0
+     - 369.6
+   * - bank 1 ``s3_base[1]`` to ``s2_distance[21]``
+     - -35.1
+     - 445.7
+     - 373.0
+   * - bank 1 ``s1_bypass`` to the wheel search's ``group_first_q[52]``
+     - -32.2
+     - 450.6
+     - 395.2
+   * - ``cfg_reorder[21]`` to partition 3
+     - -15.1
+     - 440.9
+     - 265.3 at the pin
+   * - bank 2 ``tick_limit[0]`` to ``tick_count[7]``
+     - -13.8
+     - 410.2
+     - 358.3
+   * - bank 2 ``s2_below[7]`` to ``bank_ret_expected[49]``
+     - -5.8
+     - 451.6
+     - 379.9
+
+Every register-to-register miss has its capture clock 52 to 73 ps ahead of
+its launch clock at SS. The launch is the late arrival and the capture the
+early one, so the 5% derate on the clock paths below their last common
+buffer is part of it. On bank 1's worst path, after the route's clock
+balance (``5_1_balanced.odb``), the launch leaf sits under tap 2 and the
+capture leaf under tap 3, and the two clock paths part at ``twig_1``:
+227.8 ps late below it to the launch, 188.3 ps early to the capture. About
+20 ps of that is the derate and about 19 ps a real difference, from a
+padding buffer on tap 3 and one tree level fewer above the capture leaf.
+At the tree stage, on placement estimates, the launch's late arrival and the
+capture's early arrival were already 54 ps apart. Bank 1 straddles the boundary between taps 2 and 3,
+since each register goes to the tap nearest it along the strip.
+
+Flat timing
+-----------
+
+``make flat-timing`` on T35 and E6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - other
+   * - func, SS
+     - -124.2 (132 endpoints)
+     - +16.8
+     - ``core_clk`` insertion 505.7 ps (limit 595), skew 122.6 ps (limit
+       100); ``rx_fclk`` insertion at most 143.8 ps, lane skew at most
+       9.7 ps, ``tx_record`` window 14.7 ps to spare
+   * - func, FF
+     - +31.6
+     - +4.3
+     - skew 74.2 ps
+   * - shift, SS
+     - +341.6
+     - -244.0 (1 endpoint)
+     -
+   * - shift, FF
+     - +397.2
+     - -164.8 (23 endpoints)
+     -
+
+The worst functional paths (a probe that runs the same script and then
+``report_checks``) run from the register file's ``cfg_reorder`` copies at
+the west end into partition 3's record builder (``early_psn``,
+``early_conn``), with 291.1 ps in the partition's input buffer at the end of
+a wire across the strip. The top's sign-off, which times the partition by
+its view, reads the same path at -15.1 ps: the view does not carry what the
+wire's slew does to the input buffer. The shift hold miss at SS is the
+``axi_aclk`` output, which in the flat run has ``scan_axi_clk`` generated at
+the clock gate's output without the tree's latency above it (176.1 ps of
+arrival against 420.2 ps required). The top's sign-off of T34, where the
+clock passes the gate, read that output's hold in shift at +3.9 ps. The
+fast corner's 23 shift hold misses were not read.
+
+Not done
+--------
+
+* Setup at SS: the clock skew between banks' leaves, above, is the largest
+  cause, and the route's detours of the return-bus nets the next. Neither
+  was changed here.
+* The 442 nets that the incremental route left unwired, and why.
+* The ``cfg_reorder`` copies' wire to partition 3 (flat timing and the
+  electrical slew check).
+* Flat timing's ``axi_aclk`` in shift, and the 23 fast-corner shift hold
+  misses.
