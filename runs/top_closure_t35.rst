@@ -197,16 +197,34 @@ pins fed by the ``cfg_reorder`` copies. The classes, read with
 
 Every register-to-register miss has its capture clock 52 to 73 ps ahead of
 its launch clock at SS. The launch is the late arrival and the capture the
-early one, so the 5% derate on the clock paths below their last common
-buffer is part of it. On bank 1's worst path, after the route's clock
-balance (``5_1_balanced.odb``), the launch leaf sits under tap 2 and the
-capture leaf under tap 3, and the two clock paths part at ``twig_1``:
-227.8 ps late below it to the launch, 188.3 ps early to the capture. About
-20 ps of that is the derate and about 19 ps a real difference, from a
-padding buffer on tap 3 and one tree level fewer above the capture leaf.
-At the tree stage, on placement estimates, the launch's late arrival and the
-capture's early arrival were already 54 ps apart. Bank 1 straddles the boundary between taps 2 and 3,
-since each register goes to the tap nearest it along the strip.
+early one, so most of it is the 5% derate on the clock paths below their
+last common buffer, not a misbalanced tree. On bank 1's worst path after
+the route's clock balance (``5_1_balanced.odb``, a probe on the route's
+parasitics), the launch leaf sits under tap 2 and the capture leaf under tap
+3, and the two clock paths part at ``twig_1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - late arrival (ps)
+     - early arrival (ps)
+   * - launch, ``s3_base[1]``
+     - 506.8
+     - 443.3
+   * - capture, ``s2_distance[21]``
+     - 498.6
+     - 433.6
+
+The balance brought the two leaves to within 8.2 ps of each other on their
+late arrivals (their leaf means 506.5 and 500.9 ps against a target of
+506.7 ps). Setup takes the launch late and the capture early, 73.2 ps
+apart, of which pessimism removal gives back the 33.7 ps of the common path,
+so 39.5 ps stands against the path: 8.2 ps of balance and 31.3 ps of
+early-late spread on the about 200 ps of clock path that the two registers
+do not share. Bank 1 straddles the boundary between taps 2 and 3, since
+each register goes to the tap nearest it along the strip, and its registers
+share nothing below ``twig_1``.
 
 Flat timing
 -----------
@@ -255,9 +273,10 @@ fast corner's 23 shift hold misses were not read.
 Not done
 --------
 
-* Setup at SS: the clock skew between banks' leaves, above, is the largest
-  cause, and the route's detours of the return-bus nets the next. Neither
-  was changed here.
+* Setup at SS: the derated clock path that communicating registers do not
+  share, above, is the largest cause (a bank's registers on one tap, or
+  leaf clusters by bank, would shorten it), and the route's detours of the
+  return-bus nets the next. Neither was changed here.
 * The 442 nets that the incremental route left unwired, and why.
 * The ``cfg_reorder`` copies' wire to partition 3 (flat timing and the
   electrical slew check).
