@@ -369,7 +369,12 @@ enable timing and the registers' pulse widths and gave no failing case.
        423.4 ps, the RAM clock pins 337.2 to 373.4 ps and the partition pins
        245.4 to 250.5 ps. With the partitions' 138.3 to 178.8 ps the pins span
        337.2 to 429.3 ps, 92 ps before any derate (137 ps at the upper
-       bound). One leaf tree alone spans 47.5 ps. Signed-off skew open.
+       bound). One leaf tree alone spans 47.5 ps. Run T35, flat timing:
+       skew 122.6 ps at SS and 74.2 ps at FF with insertion 505.7 ps. On
+       bank 1's worst setup path, after the route's clock balance, the two
+       leaves' late arrivals lie 8.2 ps apart, and the early-late spread on
+       the about 200 ps of clock path that they do not share takes 31.3 ps
+       (``runs/top_closure_t35.rst``). Signed-off skew open.
    * - K2
      - Padding can only delay a partition pin, and the feeds from the branch
        nodes already arrive after their target. The top's registers average
@@ -471,7 +476,15 @@ enable timing and the registers' pulse widths and gave no failing case.
      - Run T29, placed database (each ``rx_fclkN`` net holds one port and one
        partition pin). The top's shift constraints generate these clocks at
        the pins without the top's latency, which measures 245.4 to 250.5 ps
-       to the partition pins. Shift timing of those domains open.
+       to the partition pins. Since run T35 the top's shift constraints
+       give each of these clocks, once the tree is built, the test clock's
+       arrival at its partition's ``core_clk`` pin as source latency; the
+       partition's own path from ``core_clk`` to its mux output, 50.6 ps at
+       SS against 42.7 ps from ``rx_fclk``, is left out, so hold reads the
+       launch about 8 ps early. On T34's final layout the record outputs'
+       hold in shift went from -165.9 ps to +94.4 ps at SS. The muxes'
+       clocks are still generated at the top, not in the partition's
+       constraints.
    * - K8
      - Nothing fixes the clock pin, and the pin placer put ``core_clk`` at
        x = 459.36 um, 75.4 um east of the root, so the wire ahead of the root
