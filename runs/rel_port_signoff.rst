@@ -217,3 +217,19 @@ with the new bench checks, ended in ``SIGNOFF PASS rel_port: 27 passed``
 gate-level simulation 24 of 24, DRC, LVS. The mutants check passed with one
 survivor, 92, the record FIFO's write reset. Survivor 106 is now killed by
 the ``wheel`` run (``runs/bench_register_writes.rst``).
+
+Run E7: the partition built again after the ECO changes
+--------------------------------------------------------
+
+The ECO script gained three level options (``eco_edge_pins``,
+``eco_estimate_changed`` and the late start of the incremental route that
+goes with it), none of which the partition sets. The flow built the
+partition again from synthesis in a folder of its own at four threads (run
+E7, commit b3f5c5d), this time through the ECO, the final reports and the
+views. The placed and final databases, the final netlist and the LEF are
+byte for byte E6's (MD5). The extracted SPEF differs only in its date line,
+and the GDS only in the library and structure dates (848 bytes). The three
+Liberty views hold the same lines in another order (the rising and falling
+groups of an arc swapped), so their sorted lines are the same; they were
+not compared further. ``4_cts.odb`` differs again, as in E6. E6's sign-off
+run was not repeated, since its inputs came out the same.
