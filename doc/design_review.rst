@@ -476,15 +476,16 @@ enable timing and the registers' pulse widths and gave no failing case.
      - Run T29, placed database (each ``rx_fclkN`` net holds one port and one
        partition pin). The top's shift constraints generate these clocks at
        the pins without the top's latency, which measures 245.4 to 250.5 ps
-       to the partition pins. Since run T35 the top's shift constraints
-       give each of these clocks, once the tree is built, the test clock's
-       arrival at its partition's ``core_clk`` pin as source latency; the
-       partition's own path from ``core_clk`` to its mux output, 50.6 ps at
-       SS against 42.7 ps from ``rx_fclk``, is left out, so hold reads the
-       launch about 8 ps early. On T34's final layout the record outputs'
-       hold in shift went from -165.9 ps to +94.4 ps at SS. The muxes'
-       clocks are still generated at the top, not in the partition's
-       constraints.
+       to the partition pins. Run T35's shift constraints gave each of these
+       clocks, once the tree was built, the test clock's arrival at its
+       partition's ``core_clk`` pin as source latency (the partition's own
+       path from ``core_clk`` to its mux output, 50.6 ps at SS against
+       42.7 ps from ``rx_fclk``, left out). The record outputs' hold in shift
+       then passed at every corner in T35's sign-off, but its SDC check
+       rejects a source latency that replaces a generated clock's measured
+       one, so the constraint was withdrawn. A path for the tree to these
+       pins (a test clock mux at the top) or a shift-mode view of the
+       partition is still needed. Open.
    * - K8
      - Nothing fixes the clock pin, and the pin placer put ``core_clk`` at
        x = 459.36 um, 75.4 um east of the root, so the wire ahead of the root
