@@ -270,6 +270,49 @@ arrival against 420.2 ps required). The top's sign-off of T34, where the
 clock passes the gate, read that output's hold in shift at +3.9 ps. The
 fast corner's 23 shift hold misses were not read.
 
+Sign-off run
+------------
+
+``signoff run signoff/rel_top.toml -j 4 --record`` on commit e27e216 (101
+minutes), with T35's shift constraints, which then gave the MAC side's test
+clock a source latency:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 9 items passed, 2246 s
+           fail pending/shorts: nothing fails under the pending row rel_top:lvs:shorts: remove the row
+   FAIL  grid         7 of 8 items passed, 2550 s
+   OPEN  electrical   7 of 13 items passed, 3921 s
+           fail slew/func/SS: 125 pins over; worst scan_pipe_in[12]$_DFF_P_/D 0.5853 ns (at most 0.32)
+   FAIL  slack        40 of 46 items passed, 3922 s
+           fail hold/func/FF: -0.001381 ns (at least 0), te_send_data[19] to u_send_path.head[0]$_DFFE_PP_/D; 4 of 20832 endpoints miss
+           fail setup/func/SS: -0.04547 ns (at least 0), g_bank[3].u_bank.ret_valid$_SDFF_PN0_/QN to ret_valid[0]$_SDFF_PN0_/D; 93 of 20847 endpoints miss
+           fail output_hold/shift/FF: -0.010938 ns (at least 0), u_clock_div.u_gate/GCLK to axi_aclk; 1 of 245 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 5764 s
+           fail slew/func/TT: 60.666 ps (at most 60), g_bank[0].u_bank.s2_window[94]$_DFF_P_/CLK; 4 of 8834 pins over
+   FAIL  sdc          25 of 26 items passed, 5765 s
+           fail no_help/shift: scan_rx_fclk0, scan_rx_fclk1, scan_rx_fclk2 and 1 more: a source latency on a generated clock replaces the measured one
+   FAIL  ir           2 of 3 items passed, 5944 s
+   FAIL  routing      6 of 7 items passed, 6089 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rel_port: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL rel_top (not signed off): 20 passed; failed: grid, routing, ir, lvs, slack, sdc, levels; open: clocks, electrical
+
+The trunk fix holds: LVS, the grid and routing fail only on the pending rows
+of T34's shorts, and IR drop is measured for the first time since T28,
+1.24% on VDD (8.7 mV at a ``core_clk`` tap's tree buffer) and 1.05% on VSS
+against 2%, estimates since the SRAMs' and partitions' power comes from
+their views. ``scan_out[14]``, which T34 missed, passes. With the source
+latency the record outputs' hold in shift passes at every corner, and only
+``axi_aclk`` misses, at TT and FF. The sdc check rejects that latency, so the
+shift constraints no longer set it (commit f7233a8); T35 was not timed again
+without it. The levels check found no run of the partition beside the top's
+build. E6's sign-off run had judged the same GDS (SHA-256 ``dceb8c3f...``),
+and with its folder placed under ``build/signoff`` a run of that check alone
+passes. Hold at FF now misses on four ``te_send_data`` inputs, which the
+flow's own fast-corner report, timing ``core_clk`` registers only, did not
+show.
+
 Not done
 --------
 
@@ -282,3 +325,6 @@ Not done
   electrical slew check).
 * Flat timing's ``axi_aclk`` in shift, and the 23 fast-corner shift hold
   misses.
+* The record outputs' hold in shift without the withdrawn source latency
+  (K7 in the design review), the four ``te_send_data`` hold misses, the
+  slews, and the ``axi_aclk`` output hold in shift.
