@@ -144,7 +144,37 @@ for {set port 0} {$port < 4} {incr port} {
     set west [tcl::mathfunc::min {*}$places]
     set east [tcl::mathfunc::max {*}$places]
     set order ---
-    if {$width} { set order [expr {[lindex $places 0] < [lindex $places end] ? "bit 0 west" : "bit 0 east"}] }
+    # a bus whose bits do not run in order along the edge names the bits off its longest ordered run
+    if {$width} {
+      set rising [expr {[lindex $places 0] < [lindex $places end]}]
+      set order [expr {$rising ? "bit 0 west" : "bit 0 east"}]
+      set keys [expr {$rising ? $places : [lmap place $places { expr {-$place} }]}]
+      set lengths {}
+      set previous {}
+      for {set bit 0} {$bit < $width} {incr bit} {
+        set best 1
+        set from -1
+        for {set other 0} {$other < $bit} {incr other} {
+          if {[lindex $keys $other] < [lindex $keys $bit] && [lindex $lengths $other] + 1 > $best} {
+            set best [expr {[lindex $lengths $other] + 1}]
+            set from $other
+          }
+        }
+        lappend lengths $best
+        lappend previous $from
+      }
+      set bit [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+      set run {}
+      while {$bit >= 0} {
+        lappend run $bit
+        set bit [lindex $previous $bit]
+      }
+      set apart {}
+      for {set bit 0} {$bit < $width} {incr bit} {
+        if {$bit ni $run} { lappend apart $bit }
+      }
+      if {[llength $apart]} { set order "$order but bits [join $apart {, }]" }
+    }
     set label [expr {$width ? "``$signal\[[expr {$width - 1}]:0\]``" : "``$signal``"}]
     lappend rows [list $port $label [lindex [dict get $pins [lindex $names 0]] 3] $layer [um $west] [um $east] $order]
   }

@@ -1,4 +1,4 @@
-.. list-table:: MAC pins on the south edge (run T35), x in um from the west edge
+.. list-table:: MAC pins on the south edge (run 39 38 37 36 35 34 33 32 31 30 29 28 27 26 25 24 23 22 21 20 19 18 17 16 15 14 13 12 11 10 9 8 7 6 5 4 0), x in um from the west edge
    :header-rows: 1
    :widths: 8 26 12 10 14 14 16
 
@@ -43,7 +43,7 @@
      - M5
      - 128.940
      - 151.980
-     - bit 0 west
+     - bit 0 west but bits 1, 2, 3
    * - 1
      - ``rx_fclk1``
      - input
@@ -78,7 +78,7 @@
      - M5
      - 374.700
      - 396.492
-     - bit 0 west
+     - bit 0 west but bits 1, 2, 3
    * - 2
      - ``rx_fclk2``
      - input
@@ -113,7 +113,7 @@
      - M5
      - 397.932
      - 530.028
-     - bit 0 west
+     - bit 0 west but bits 1, 2, 3
    * - 3
      - ``rx_fclk3``
      - input
@@ -148,5 +148,5 @@
      - M5
      - 643.692
      - 775.788
-     - bit 0 west
+     - bit 0 west but bits 1, 2, 3
 
