@@ -203,10 +203,19 @@ and 6 gives 652 s, or about 740 s with the 12% added, against the limit of
 1,200 s. The six builds would hold about 30 GB at their peak, which was not
 measured.
 
-Not checked
------------
+Whole CI run
+------------
 
-The whole CI was not run, so the split runs have not been timed side by
-side on 15 cores, and the estimate stands until a full CI run on an idle
-machine. The measurements were made on a machine where other jobs kept
-four to five cores busy. ``.ci/run`` is unchanged and installs nothing new.
+A fresh clone of commit f7233a8, run with an empty HOME on the otherwise
+idle machine (``env -i PATH=... HOME=<empty> FLOW_HOME=... .ci/run``),
+passed 11 of 11 steps in 706 s, inside the 652 to 740 s estimated above:
+
+.. code-block:: text
+
+   PASS port_place (328 s)
+   PASS top_synth (103 s)
+   ci took 706 s
+   ci: 11 passed, 0 failed
+
+The peak memory of the six builds was not measured. ``.ci/run`` is
+unchanged and installs nothing new.
