@@ -164,14 +164,14 @@ for {set port 0} {$port < 4} {incr port} {
         lappend previous $from
       }
       set bit [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
-      set run {}
+      set ordered {}
       while {$bit >= 0} {
-        lappend run $bit
+        lappend ordered $bit
         set bit [lindex $previous $bit]
       }
       set apart {}
       for {set bit 0} {$bit < $width} {incr bit} {
-        if {$bit ni $run} { lappend apart $bit }
+        if {$bit ni $ordered} { lappend apart $bit }
       }
       if {[llength $apart]} { set order "$order but bits [join $apart {, }]" }
     }

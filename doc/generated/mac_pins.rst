@@ -1,4 +1,4 @@
-.. list-table:: MAC pins on the south edge (run 39 38 37 36 35 34 33 32 31 30 29 28 27 26 25 24 23 22 21 20 19 18 17 16 15 14 13 12 11 10 9 8 7 6 5 4 0), x in um from the west edge
+.. list-table:: MAC pins on the south edge (run T35), x in um from the west edge
    :header-rows: 1
    :widths: 8 26 12 10 14 14 16
 
