@@ -313,6 +313,15 @@ passes. Hold at FF now misses on four ``te_send_data`` inputs, which the
 flow's own fast-corner report, timing ``core_clk`` registers only, did not
 show.
 
+A run of the slack check alone on the same layout with the constraints of
+commit f7233a8, the latency withdrawn, gives the record outputs' hold in
+shift as before (-163.2 ps at SS on 152 of 245 outputs, -141.1 ps at TT,
+-128.9 ps at FF) and a new shift hold miss on the partitions' chain 3
+outputs into the top's scan pipeline (``g_port[2].u_port/scan_out[3]`` to
+``scan_pipe_out[11]``, -74.4 ps at SS on 3 endpoints, -66.2 ps at FF on 7).
+T35's shift pass ran with the latency and so did not pad these links, which
+T34's had padded; a build with the current constraints would.
+
 Not done
 --------
 
