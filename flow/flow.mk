@@ -10,7 +10,8 @@ BUILD_DIR ?= build/$(LEVEL)
 
 # a level's settings come from its own config.mk alone, never from the level that called it
 LEVEL_SETTINGS := SYNTH_BLACKBOXES SYNTH_EARLY_MEMORY_MAP ABC_SCRIPT BLOCK_LEVELS MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SS BLOCK_LIBS_FF DIE_AREA CORE_AREA \
-  SCAN_CHAINS SCAN_LAYOUT SCAN_PORT_STAGES CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY ABSTRACT_SOURCE IR_BLOCK_MW
+  SCAN_CHAINS SCAN_LAYOUT SCAN_PORT_STAGES CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY ABSTRACT_SOURCE IR_BLOCK_MW \
+  ECO_PASSES CONSTRAINTS_ON_PARASITICS
 $(foreach name,$(LEVEL_SETTINGS),$(eval $(name) :=))
 
 include $(LEVEL_DIR)/config.mk
@@ -30,6 +31,7 @@ SCRIPTS := flow/scripts
 export DESIGN LEVEL LEVEL_DIR BUILD_DIR PLATFORM_DIR THREADS RTL_LIST SDC_FUNC SDC_SHIFT CLOCK_PERIOD_PS VT_LIST
 export SYNTH_BLACKBOXES SYNTH_EARLY_MEMORY_MAP ABC_SCRIPT MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SS BLOCK_LIBS_FF
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA CORE_AREA SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SCAN_CHAINS SCAN_LAYOUT ABSTRACT_SOURCE
+export CONSTRAINTS_ON_PARASITICS
 export TMPDIR := /tmp
 
 # the blocks' views count by content, wherever BLOCK_ROOT puts them
@@ -158,7 +160,13 @@ $(BUILD_DIR)/%_tt.spef: $(BUILD_DIR)/%.odb $(SCRIPTS)/extract.tcl
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef FORCE
 	$(call stamp,$(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef $(SCRIPTS)/load.tcl \
 	  $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/eco.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/eco_setup.tcl) \
-	  $(ECO_HOLD_FILES) $(SDC_FUNC) $(SDC_SHIFT),openroad -version)
+	  $(ECO_HOLD_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(if $(ECO_SECOND),$(SCRIPTS)/extract.tcl),$(ECO_OPTIONS)openroad -version)
+
+# A level may repair in two passes (ECO_PASSES = 2): the first writes 6_eco1, which is extracted at both corners, and
+# the second repairs again on that extraction and writes the final database (flow/scripts/eco.tcl). A level may read
+# its constraints after the parasitics in the ECO and the final reports (CONSTRAINTS_ON_PARASITICS = 1).
+ECO_SECOND := $(filter 2,$(ECO_PASSES))
+ECO_OPTIONS := $(if $(ECO_SECOND),echo eco_passes 2;)$(if $(filter 1,$(CONSTRAINTS_ON_PARASITICS)),echo constraints_on_parasitics;)
 
 # A level with eco_hold_setup.tcl gets hold repair of the paths that it names one corner a session, fast corner
 # first, between the shift pass and the functional ECO (flow/scripts/eco_hold.tcl).
@@ -168,7 +176,10 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BU
 	$(call run,6_1_shift,$(OPENROAD) $(SCRIPTS)/eco_shift.tcl)
 	$(if $(ECO_HOLD_FILES),$(call run,6_1_hold_ff,ECO_HOLD_CORNER=ff $(OPENROAD) $(SCRIPTS)/eco_hold.tcl))
 	$(if $(ECO_HOLD_FILES),$(call run,6_1_hold_ss,ECO_HOLD_CORNER=ss $(OPENROAD) $(SCRIPTS)/eco_hold.tcl))
-	$(call run,6_eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run,6_eco,$(if $(ECO_SECOND),ECO_OUTPUT=6_eco1 )$(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(if $(ECO_SECOND),$(call run,6_eco1_extract_ss,EXTRACT_INPUT=6_eco1 EXTRACT_CORNER=ss $(OPENROAD) $(SCRIPTS)/extract.tcl))
+	$(if $(ECO_SECOND),$(call run,6_eco1_extract_ff,EXTRACT_INPUT=6_eco1 EXTRACT_CORNER=ff $(OPENROAD) $(SCRIPTS)/extract.tcl))
+	$(if $(ECO_SECOND),$(call run,6_eco2,ECO_PASS=2 ECO_INPUT=6_eco1 ECO_PARASITICS=6_eco1 ECO_PREFIX=6_eco2 $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
 # GDS: the final DEF with the platform's cell layouts, merged by KLayout
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(flavor))_1x_220121a.lef) $(MACRO_LEFS)

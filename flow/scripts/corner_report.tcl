@@ -6,11 +6,18 @@ source flow/scripts/load.tcl
 
 read_db $build/6_final.odb
 set ::clock_tree_built 1
+# a level may read its constraints after the parasitics, as sign-off does (CONSTRAINTS_ON_PARASITICS, see eco.tcl)
+set parasitics_first [expr {[info exists ::env(CONSTRAINTS_ON_PARASITICS)] && $::env(CONSTRAINTS_ON_PARASITICS) == 1}]
+if {$parasitics_first} {
+  read_spef $build/6_final_$::env(REPORT_CORNER).spef
+}
 read_constraints $::env(SDC_FUNC)
 if {[file exists $level_dir/repair_setup.tcl]} {
   source $level_dir/repair_setup.tcl
 }
-read_spef $build/6_final_$::env(REPORT_CORNER).spef
+if {!$parasitics_first} {
+  read_spef $build/6_final_$::env(REPORT_CORNER).spef
+}
 source flow/scripts/report.tcl
 
 set out [open $build/6_final.corner_$::env(REPORT_CORNER).txt w]

@@ -1,7 +1,41 @@
 source flow/scripts/load.tcl
 
-read_db $build/6_1_shift.odb
+# A level may repair in two passes (ECO_PASSES in its config.mk): the second starts from the first one's routed
+# database and its extraction, so that it sees the wiring of the nets that the first changed (ECO_PASS=2). The
+# first pass's inputs and outputs are the defaults below.
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set eco_input [eco_setting ECO_INPUT 6_1_shift]
+set eco_parasitics [eco_setting ECO_PARASITICS 5_3_fill]
+set eco_prefix [eco_setting ECO_PREFIX 6_eco]
+set eco_output [eco_setting ECO_OUTPUT 6_final]
+set eco_second [expr {[eco_setting ECO_PASS 1] == 2}]
+
+read_db $build/$eco_input.odb
 set ::clock_tree_built 1
+
+# A level may read its constraints after the parasitics (CONSTRAINTS_ON_PARASITICS in its config.mk), as sign-off
+# does, so that the port budgets that count from the mean clock arrival measure it on the extracted clock nets: read
+# before them, the top's ECO of run T35 took another reference register for the transport inputs than sign-off did,
+# 12 ps later at FF, and left four te_send_data hold misses of -1.4 ps that its own repair read at +10.5 ps.
+set parasitics_first [expr {[eco_setting CONSTRAINTS_ON_PARASITICS 0] == 1}]
+
+proc eco_parasitics {estimate} {
+  global build eco_parasitics
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/${eco_parasitics}_$corner.spef
+  }
+}
+# The level's ECO options (eco_setup.tcl) need the constraints' clocks, so a level that reads them after the
+# parasitics estimates the changed nets (below) without being asked, and must ask for it.
+if {$parasitics_first} {
+  source $::platform/setRC.tcl
+  eco_parasitics 1
+}
 read_constraints $::env(SDC_FUNC)
 if {[file exists $level_dir/repair_setup.tcl]} {
   source $level_dir/repair_setup.tcl
@@ -15,11 +49,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # read -6.5 ps where the route gave -39.0 ps, and it could not buffer (RSZ-0075). The estimate is made for every net
 # first, and the extracted parasitics are read over it.
 set estimate_changed [expr {[info exists eco_estimate_changed] && $eco_estimate_changed}]
-if {$estimate_changed} {
-  estimate_parasitics -placement
+if {$parasitics_first && !$estimate_changed} {
+  error "eco: CONSTRAINTS_ON_PARASITICS needs eco_estimate_changed in $level_dir/eco_setup.tcl"
 }
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_3_fill_$corner.spef
+if {!$parasitics_first} {
+  eco_parasitics $estimate_changed
 }
 set block [ord::get_db_block]
 
@@ -29,6 +63,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set shift_changed [split [string trim [exec cat $build/6_1_shift.changed]] "\n"]
+# The second pass holds the shift pass's cells as the first did, but they are placed and routed by then, so they no
+# longer count as changed; the first pass's repair may have removed some of them.
+set shift_changed [lmap name $shift_changed { expr {[$block findInst $name] ne "NULL" ? $name : [continue]} }]
+set shift_routed [expr {$eco_second ? {} : $shift_changed}]
 
 # A level that keeps the old wiring (eco_keep_wiring) also notes every pin's net, so that a net which gains, loses
 # or swaps a pin is routed again even where its cells stay as they were (a pin swap or a cloned driver).
@@ -66,7 +104,7 @@ foreach name $shift_changed {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || $estimate_changed} continue
+    if {$net eq "NULL" || [$net isSpecial] || $estimate_changed || $eco_second} continue
     $iterm disconnect
     $iterm connect $net
   }
@@ -125,12 +163,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
   set resized [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne $master_name}]
-  if {$resized && $keep_wiring && $name ni $shift_changed
+  if {$resized && $keep_wiring && $name ni $shift_routed
       && [footprint [lindex [dict get $before $name] 0]] eq [footprint $master_name]} {
     set resized 0
     incr swapped
   }
-  if {![dict exists $before $name] || $resized || $name in $shift_changed} {
+  if {![dict exists $before $name] || $resized || $name in $shift_routed} {
     lappend changed $inst
     dict set changed_names $name 1
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -225,9 +263,9 @@ if {!$full_route && $estimate_changed} {
 set edge_nets {}
 set edge_clock_pins {}
 if {$keep_wiring && [info exists eco_edge_pins] && $eco_edge_pins} {
-  exec env EDGE_DB=$build/5_3_fill.odb EDGE_OUT=$build/6_eco_edge_pins.txt openroad -python -exit \
+  exec env EDGE_DB=$build/$eco_parasitics.odb EDGE_OUT=$build/${eco_prefix}_edge_pins.txt openroad -python -exit \
     flow/scripts/eco_edge_pins.py >@ stdout 2>@ stderr
-  foreach line [split [string trim [exec cat $build/6_eco_edge_pins.txt]] "\n"] {
+  foreach line [split [string trim [exec cat $build/${eco_prefix}_edge_pins.txt]] "\n"] {
     # split, not read as a list, so that the names keep the database's escapes
     lassign [split $line " "] pin_name net_name type x y
     if {$x eq "none"} continue
@@ -252,7 +290,7 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 if {$keep_wiring || $full_route} {
-  write_db $build/6_eco_placed.odb
+  write_db $build/${eco_prefix}_placed.odb
 }
 if {$full_route} {
   foreach net [$block getNets] {
@@ -266,9 +304,9 @@ if {$full_route} {
   if {[file exists $level_dir/route_setup.tcl]} {
     source $level_dir/route_setup.tcl
   }
-  global_route -congestion_report_file $build/6_eco_congestion.rpt -verbose {*}$eco_full_route_args
+  global_route -congestion_report_file $build/${eco_prefix}_congestion.rpt -verbose {*}$eco_full_route_args
 } else {
-  global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt {*}$eco_route_args
+  global_route -end_incremental -congestion_report_file $build/${eco_prefix}_congestion.rpt {*}$eco_route_args
 }
 
 # Detailed routing around the old wires can stop on a pin of a cell that the ECO did not touch (DRT-1231): a worker
@@ -279,7 +317,7 @@ if {$full_route} {
 # on T28, and a stopped route keeps nothing, so each later round starts from the kept passes instead of the old
 # wiring.
 proc eco_detailed_route {} {
-  global build eco_route_checkpoint
+  global build eco_route_checkpoint eco_prefix
   set block [ord::get_db_block]
   set seen {}
   set stops 0
@@ -290,7 +328,7 @@ proc eco_detailed_route {} {
   }
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/6_eco_drc.rpt -output_maze $build/6_eco_maze.log -verbose 1 \
+    set failed [catch {detailed_route -output_drc $build/${eco_prefix}_drc.rpt -output_maze $build/${eco_prefix}_maze.log -verbose 1 \
                          {*}$passes} err]
     set text [utl::teeStringEnd]
     # The router keeps the last pass of its previous call, so the rounds after the kept passes name the flow's
@@ -347,7 +385,7 @@ foreach net [$block getNets] {
 }
 puts "unwired nets: $unwired"
 if {[llength $unwired]} {
-  global_route -congestion_report_file $build/6_eco_congestion.rpt {*}$eco_route_args
+  global_route -congestion_report_file $build/${eco_prefix}_congestion.rpt {*}$eco_route_args
   eco_detailed_route
 }
 
@@ -365,7 +403,7 @@ foreach inst $held { $inst setDoNotTouch 0 }
 global_connect
 foreach inst $held { $inst setDoNotTouch 1 }
 
-set summary [open $build/6_eco.txt w]
+set summary [open $build/${eco_prefix}.txt w]
 puts $summary "changed_cells [llength $changed]"
 puts $summary "rerouted_nets [dict size $nets]"
 if {$keep_wiring} {
@@ -379,8 +417,11 @@ puts $summary "unwired_nets_routed [llength $unwired]"
 puts $summary "router_violations [detailed_route_num_drvs]"
 puts $summary "antenna_violations [check_antennas]"
 close $summary
-puts [exec cat $build/6_eco.txt]
+puts [exec cat $build/${eco_prefix}.txt]
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+write_db $build/$eco_output.odb
+# the first of two passes writes its database alone, for its extraction and the second pass
+if {$eco_output eq "6_final"} {
+  write_def $build/6_final.def
+  write_verilog $build/6_final.v
+}

@@ -8,12 +8,19 @@ source flow/scripts/load.tcl
 
 read_db $build/6_1_shift.odb
 set ::clock_tree_built 1
+# a level may read its constraints after the parasitics, as sign-off does (CONSTRAINTS_ON_PARASITICS, see eco.tcl)
+set parasitics_first [expr {[info exists ::env(CONSTRAINTS_ON_PARASITICS)] && $::env(CONSTRAINTS_ON_PARASITICS) == 1}]
+if {$parasitics_first} {
+  read_spef $build/5_3_fill_$::env(ECO_HOLD_CORNER).spef
+}
 read_constraints $::env(SDC_FUNC)
 if {[file exists $level_dir/repair_setup.tcl]} {
   source $level_dir/repair_setup.tcl
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-read_spef $build/5_3_fill_$::env(ECO_HOLD_CORNER).spef
+if {!$parasitics_first} {
+  read_spef $build/5_3_fill_$::env(ECO_HOLD_CORNER).spef
+}
 set block [ord::get_db_block]
 
 # the level names the paths that this step repairs (hold_clocks), their margin (hold_margin) and any clock-driven

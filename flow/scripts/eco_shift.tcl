@@ -4,9 +4,16 @@ source flow/scripts/load.tcl
 
 read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
+# a level may read its constraints after the parasitics, as sign-off does (CONSTRAINTS_ON_PARASITICS, see eco.tcl)
+set parasitics_first [expr {[info exists ::env(CONSTRAINTS_ON_PARASITICS)] && $::env(CONSTRAINTS_ON_PARASITICS) == 1}]
+if {$parasitics_first} {
+  read_spef $build/5_3_fill_ff.spef
+}
 read_constraints $::env(SDC_SHIFT)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-read_spef $build/5_3_fill_ff.spef
+if {!$parasitics_first} {
+  read_spef $build/5_3_fill_ff.spef
+}
 set block [ord::get_db_block]
 
 # what the cells are before the repair
