@@ -160,7 +160,7 @@ $(BUILD_DIR)/%_tt.spef: $(BUILD_DIR)/%.odb $(SCRIPTS)/extract.tcl
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef FORCE
 	$(call stamp,$(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef $(SCRIPTS)/load.tcl \
 	  $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/eco.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/eco_setup.tcl) \
-	  $(ECO_HOLD_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(if $(ECO_SECOND),$(SCRIPTS)/extract.tcl),$(ECO_OPTIONS)openroad -version)
+	  $(ECO_HOLD_FILES) $(ECO_CLOCK_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(if $(ECO_SECOND),$(SCRIPTS)/extract.tcl),$(ECO_OPTIONS)openroad -version)
 
 # A level may repair in two passes (ECO_PASSES = 2): the first writes 6_eco1, which is extracted at both corners, and
 # the second repairs again on that extraction and writes the final database (flow/scripts/eco.tcl). A level may read
@@ -171,11 +171,15 @@ ECO_OPTIONS := $(if $(ECO_SECOND),echo eco_passes 2;)$(if $(filter 1,$(CONSTRAIN
 # A level with eco_hold_setup.tcl gets hold repair of the paths that it names one corner a session, fast corner
 # first, between the shift pass and the functional ECO (flow/scripts/eco_hold.tcl).
 ECO_HOLD_FILES := $(if $(wildcard $(LEVEL_DIR)/eco_hold_setup.tcl),$(LEVEL_DIR)/eco_hold_setup.tcl $(SCRIPTS)/eco_hold.tcl)
+# A level with eco_clock_setup.tcl gets its clock leaves over the slew limit that it names sized up, with the slow
+# corner alone, before the functional ECO (flow/scripts/eco_clock.tcl).
+ECO_CLOCK_FILES := $(if $(wildcard $(LEVEL_DIR)/eco_clock_setup.tcl),$(LEVEL_DIR)/eco_clock_setup.tcl $(SCRIPTS)/eco_clock.tcl)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/eco.stamp
 	$(call run,6_1_shift,$(OPENROAD) $(SCRIPTS)/eco_shift.tcl)
 	$(if $(ECO_HOLD_FILES),$(call run,6_1_hold_ff,ECO_HOLD_CORNER=ff $(OPENROAD) $(SCRIPTS)/eco_hold.tcl))
 	$(if $(ECO_HOLD_FILES),$(call run,6_1_hold_ss,ECO_HOLD_CORNER=ss $(OPENROAD) $(SCRIPTS)/eco_hold.tcl))
+	$(if $(ECO_CLOCK_FILES),$(call run,6_1_clock,$(OPENROAD) $(SCRIPTS)/eco_clock.tcl))
 	$(call run,6_eco,$(if $(ECO_SECOND),ECO_OUTPUT=6_eco1 )$(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$(if $(ECO_SECOND),$(call run,6_eco1_extract_ss,EXTRACT_INPUT=6_eco1 EXTRACT_CORNER=ss $(OPENROAD) $(SCRIPTS)/extract.tcl))
 	$(if $(ECO_SECOND),$(call run,6_eco1_extract_ff,EXTRACT_INPUT=6_eco1 EXTRACT_CORNER=ff $(OPENROAD) $(SCRIPTS)/extract.tcl))

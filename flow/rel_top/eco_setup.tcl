@@ -35,8 +35,3 @@ set eco_full_route_args {-allow_congestion -congestion_iterations 20}
 # does not buffer against that error; sign-off times these paths one corner at a time.
 set_false_path -hold -from [get_clocks {axi_clk axi_aclk}]
 set_false_path -hold -to [get_clocks {axi_clk axi_aclk}]
-
-# Clock-pin slew is limited at TT (60 ps), which the ECO does not load: on run T35 TT read 0.832 of SS at the one
-# leaf over it, so a leaf whose slowest register clock pin passes 68 ps at SS (about 57 ps at TT) gets a larger
-# driver (eco_clock_slew_ss, flow/scripts/eco.tcl).
-set eco_clock_slew_ss 68

@@ -62,44 +62,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-# A level may size up the leaf driver of a clock net whose slew at a register's clock pin passes eco_clock_slew_ss
-# (ps, at SS, the slowest corner loaded), one size a pass. Sign-off limits clock-pin slew at TT, which this session
-# does not load: on run T35 the one leaf over TT's limit (60.7 ps against 60 ps, 4 pins) read 72.9 ps at SS, and the
-# next leaves 65.7 ps. The resized buffer counts as changed below, so it is legalized and its net routed again.
-proc size_up_clock_leaves {limit} {
-  set block [ord::get_db_block]
-  set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-  set drivers {}
-  foreach pin [all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} continue
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $limit} continue
-    set driver [net_driver [sta::sta_to_db_net [get_nets -of_objects $pin]]]
-    if {$driver eq "NULL"} { error "eco: clock pin [get_full_name $pin] at $slew ps has no driver" }
-    set name [$driver getName]
-    if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} { dict set drivers $name $slew }
-  }
-  dict for {name slew} $drivers {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $larger $master]} { error "eco: clock leaf driver $name ($master, $slew ps at a clock pin) has no larger size here" }
-    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-    puts [format "eco clock leaf: %s %s -> %s, %.1f ps at its slowest clock pin" $name $master [dict get $larger $master] $slew]
-  }
-  return [dict size $drivers]
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
-  }
-  return NULL
-}
-set clock_leaves_sized 0
-if {[info exists eco_clock_slew_ss]} {
-  set clock_leaves_sized [size_up_clock_leaves $eco_clock_slew_ss]
-}
-
 set shift_changed [split [string trim [exec cat $build/6_1_shift.changed]] "\n"]
 # The second pass holds the shift pass's cells as the first did, but they are placed and routed by then, so they no
 # longer count as changed; the first pass's repair may have removed some of them.
@@ -452,9 +414,6 @@ if {$keep_wiring} {
   puts $summary "rerouted_clock_nets [llength $clock_nets]"
 }
 puts $summary "unwired_nets_routed [llength $unwired]"
-if {[info exists eco_clock_slew_ss]} {
-  puts $summary "clock_leaf_drivers_sized $clock_leaves_sized"
-}
 puts $summary "router_violations [detailed_route_num_drvs]"
 puts $summary "antenna_violations [check_antennas]"
 close $summary
@@ -466,3 +425,4 @@ if {$eco_output eq "6_final"} {
   write_def $build/6_final.def
   write_verilog $build/6_final.v
 }
+puts "eco: $eco_output written"
