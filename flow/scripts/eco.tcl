@@ -32,7 +32,10 @@ proc eco_parasitics {estimate} {
 }
 # The level's ECO options (eco_setup.tcl) need the constraints' clocks, so a level that reads them after the
 # parasitics estimates the changed nets (below) without being asked, and must ask for it.
+# Such a level also removes the fillers first: on a database that an ECO had filled and connected to the supplies,
+# removing them after the estimate left the estimator refusing the electrical repair (EST-0104, T36's second pass).
 if {$parasitics_first} {
+  remove_fillers
   source $::platform/setRC.tcl
   eco_parasitics 1
 }
@@ -82,7 +85,9 @@ if {$keep_wiring} {
 }
 
 # repair on the extracted parasitics, the same margins as before routing
-remove_fillers
+if {!$parasitics_first} {
+  remove_fillers
+}
 # A level's eco_setup.tcl may give the incremental router its own flags (eco_route_args); the saved guides carry
 # the first route's overflow, so a congested level lets that stand for detailed routing to meet.
 if {![info exists eco_route_args]} { set eco_route_args {} }
