@@ -15,6 +15,8 @@ LEVEL_SETTINGS := SYNTH_BLACKBOXES SYNTH_EARLY_MEMORY_MAP ABC_SCRIPT BLOCK_LEVEL
 $(foreach name,$(LEVEL_SETTINGS),$(eval $(name) :=))
 
 include $(LEVEL_DIR)/config.mk
+# a level's ECO options (ECO_PASSES, CONSTRAINTS_ON_PARASITICS) stand apart, since config.mk is an input of every stage
+-include $(LEVEL_DIR)/eco.mk
 
 # views of the hardened blocks that this level instantiates; BLOCK_ROOT=DIR with BLOCK_BUILD=no takes them as they
 # stand in another build folder
@@ -160,9 +162,10 @@ $(BUILD_DIR)/%_tt.spef: $(BUILD_DIR)/%.odb $(SCRIPTS)/extract.tcl
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef FORCE
 	$(call stamp,$(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef $(SCRIPTS)/load.tcl \
 	  $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/eco.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/eco_setup.tcl) \
-	  $(ECO_HOLD_FILES) $(ECO_CLOCK_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(if $(ECO_SECOND),$(SCRIPTS)/extract.tcl),$(ECO_OPTIONS)openroad -version)
+	  $(ECO_HOLD_FILES) $(ECO_CLOCK_FILES) $(wildcard $(LEVEL_DIR)/eco.mk) $(SDC_FUNC) $(SDC_SHIFT) \
+	  $(if $(ECO_SECOND),$(SCRIPTS)/extract.tcl),$(ECO_OPTIONS)openroad -version)
 
-# A level may repair in two passes (ECO_PASSES = 2): the first writes 6_eco1, which is extracted at both corners, and
+# A level may repair in two passes (ECO_PASSES = 2 in its eco.mk): the first writes 6_eco1, which is extracted at both corners, and
 # the second repairs again on that extraction and writes the final database (flow/scripts/eco.tcl). A level may read
 # its constraints after the parasitics in the ECO and the final reports (CONSTRAINTS_ON_PARASITICS = 1).
 ECO_SECOND := $(filter 2,$(ECO_PASSES))

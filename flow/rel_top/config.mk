@@ -26,10 +26,3 @@ PLACE_DENSITY = 0.60
 
 # the partition's own power at its sign-off (run E3), which its abstract does not carry, for the IR estimate
 IR_BLOCK_MW = rel_port 10.8
-
-# The ECO repairs in two passes: the first times the nets that it changes on placement estimates, which missed the
-# route's detours in run T35 (its repair read +0.2 ps, the extraction after its route -45.5 ps at SS), and the second
-# repairs again on the extraction of the first one's route. Both read the constraints after the parasitics, as
-# sign-off does, so that the transport and test ports' budgets count from the same reference register.
-ECO_PASSES = 2
-CONSTRAINTS_ON_PARASITICS = 1
