@@ -130,7 +130,7 @@ $(BUILD_DIR)/4_2_shift.odb: $(BUILD_DIR)/shift.stamp
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_2_shift.odb FORCE
 	$(call stamp,$(BUILD_DIR)/4_2_shift.odb $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl \
 	  $(SCRIPTS)/report.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/route_setup.tcl $(LEVEL_DIR)/route_balance.tcl \
-	  $(LEVEL_DIR)/hold_setup.tcl $(LEVEL_DIR)/layer_rc.tcl) \
+	  $(LEVEL_DIR)/hold_setup.tcl) \
 	  $(SDC_FUNC),openroad -version)
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.stamp

@@ -4,7 +4,9 @@
 Reads a routed DEF and the SPEF extracted from the same database, takes every signal net with at least
 MIN_LENGTH um of routing, and fits by least squares each net's extracted capacitance and resistance to its
 routed length on each layer (and its via count). Writes Tcl with set_layer_rc for the layers that carry enough
-of the routing, in the units of the cell libraries (kohm/um, fF/um), for the global route's estimates.
+of the routing, in the units of the cell libraries (kohm/um, fF/um). Run T38's global route took the values
+fitted to run T35 and lost more to extraction than T37's, so the flow no longer reads them
+(runs/top_closure_t37.rst); the script stays for that comparison.
 
 usage: rc_fit.py DEF SPEF OUT.tcl RUN_NAME
 

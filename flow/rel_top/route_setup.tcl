@@ -10,9 +10,3 @@ set allow_congestion 1
 # second round on the same route reached -16.9 ps; in T34 the second round still gained 27 ps (-47.4 to -20.4 ps),
 # and the detailed route then lost 20 ps against the route's estimate.
 set setup_repair_rounds 3
-
-# The route's estimates take each layer's resistance and capacitance as fitted to an extraction of this design
-# (flow/rel_top/layer_rc.tcl, written by scripts/rc_fit.py from run T35's final layout). With the platform's values,
-# T35's global route read the return bus path into ret_valid[0] 62 ps faster than its extraction did: its long nets
-# run on M6, whose extracted capacitance per um is 19% above the platform's value.
-source $level_dir/layer_rc.tcl
