@@ -374,7 +374,13 @@ enable timing and the registers' pulse widths and gave no failing case.
        bank 1's worst setup path, after the route's clock balance, the two
        leaves' late arrivals lie 8.2 ps apart, and the early-late spread on
        the about 200 ps of clock path that they do not share takes 31.3 ps
-       (``runs/top_closure_t35.rst``). Signed-off skew open.
+       (``runs/top_closure_t35.rst``). Run T37, flat timing: skew 119.4 ps
+       at SS and 66.9 ps at FF with insertion 517.1 ps. A probe of T35 found
+       the global route's estimate of the trunk 60 to 85 ps slower than its
+       extraction (the trunk nets at 1.6 to 1.8 times their extracted
+       capacitance), so the route's clock balance works against a trunk
+       that the layout does not have (``runs/top_closure_t37.rst``).
+       Signed-off skew open.
    * - K2
      - Padding can only delay a partition pin, and the feeds from the branch
        nodes already arrive after their target. The top's registers average

@@ -740,3 +740,63 @@ without taps.
      - 0
      - 9,090
      - ``top_closure_t35.rst``
+   * - T36
+     - ``rel_top``, T35's filled database
+     - ECO in two passes (commits 6bea7c3, d497aa5), constraints read after the parasitics; final database, one corner a session
+     - -41.4
+     - -853
+     - +9.1
+     - 0
+     - 0
+     - ---
+     - ``top_closure_t37.rst``
+   * - T37
+     - ``rel_top``, T35's clock tree; shift pass with the constraints of commit f7233a8
+     - global route and repair on its parasitics (both corners), three rounds
+     - -3.9
+     - -8
+     - +9.6
+     - 0
+     - ---
+     - 9,030
+     - ``top_closure_t37.rst``
+   * - T37
+     - ``rel_top``, the same
+     - detailed route, fill, extraction (SS alone, after the ECO's electrical repair)
+     - -70.1
+     - -4,801
+     - ---
+     - 0
+     - 0
+     - 9,030
+     - ``top_closure_t37.rst``
+   * - T37
+     - ``rel_top``, the same
+     - ECO in two passes, clock leaves sized up; final database, one corner a session
+     - -55.4
+     - -867
+     - +9.7
+     - 0
+     - 0
+     - 9,098
+     - ``top_closure_t37.rst``
+   * - T38
+     - ``rel_top``, T37's shift database; global route on layer RC fitted to T35's extraction
+     - global route and repair on its parasitics (both corners)
+     - -0.8
+     - -1
+     - +9.8
+     - 0
+     - ---
+     - 8,987
+     - ``top_closure_t37.rst``
+   * - T38
+     - ``rel_top``, the same
+     - detailed route, fill, extraction (SS alone)
+     - -86.7
+     - -9,050
+     - ---
+     - 0
+     - 1
+     - 8,987
+     - ``top_closure_t37.rst``
