@@ -309,6 +309,42 @@ slower still. The flow went back to the platform's values (commit
 08269c3); T38's ECO was stopped after its shift and clock steps. The fit
 stays as a tool and this table as its result.
 
+Sign-off of T37
+---------------
+
+``signoff run signoff/rel_top.toml -j 4 --record`` on commit d2b68f3 (101
+minutes), with E6's partition run beside the build for the levels check:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 46 items passed, 4111 s
+           fail pending/hold/*: nothing fails under the pending row rel_top:slack:hold/*: remove the row
+           fail setup/func/SS: -0.055359 ns (at least 0), cfg_reorder[21]$_DFF_P_/QN to g_port[3].u_port/cfg_reorder[0]; 115 of 20847 endpoints miss, by 0.867 ns in all
+           fail output_hold/shift/SS: -0.1655 ns (at least 0), g_port[1].u_port/tx_record[19] to tx_record1[19]; 152 of 245 endpoints miss, by 23.77 ns in all
+           fail output_hold/shift/TT: -0.14275 ns (at least 0), g_port[1].u_port/tx_record[19] to tx_record1[19]; 153 of 245 endpoints miss, by 20.67 ns in all
+           fail output_hold/shift/FF: -0.13017 ns (at least 0), g_port[3].u_port/tx_record[23] to tx_record3[23]; 153 of 245 endpoints miss, by 18.89 ns in all
+   OPEN  electrical   7 of 13 items passed, 4110 s
+           fail slew/func/SS: 135 pins over; worst _065978_/A1 0.4227 ns (at most 0.32), _097706_/A1 0.4226 ns (at most 0.32)
+   FAIL  clocks       16 of 17 items passed, 5867 s
+           fail pending/slew/*: nothing fails under the pending row rel_top:clocks:slew/*: remove the row
+   PASS  ir           2 of 2 items passed, 5071 s
+   PASS  sdc          26 of 26 items passed, 5867 s
+   PASS  routing      6 of 6 items passed, 6049 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL rel_top (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The messages' pending texts (T35's) are left out above. Every hold check
+passes: the transport inputs (the reference register now chosen as sign-off
+chooses it) and the chain 3 links (padded by T37's shift pass). Clock-pin
+slew passes at TT after the three sized leaves. ``axi_aclk``'s hold in
+shift misses at FF (-13.5 ps) and TT (-7.6 ps) and passes at SS (+2.2 ps);
+the ECO's shift pass read it at -190.5 ps and gave it three buffers, so the
+flow's and sign-off's readings of that output differ, which was not read. IR
+drop 1.25% on VDD (8.77 mV at a tap 6 clock buffer) and 1.05% on VSS,
+estimates. Sign-off's power is 170.0 mW on the workload (T35: 126.7 mW);
+the cause was not read. The two rows that nothing fails under are removed
+from ``signoff/pending``, and the others restated from this run.
+
 The partition unchanged (run E8)
 --------------------------------
 
