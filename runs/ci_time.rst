@@ -219,3 +219,12 @@ passed 11 of 11 steps in 706 s, inside the 652 to 740 s estimated above:
 
 The peak memory of the six builds was not measured. ``.ci/run`` is
 unchanged and installs nothing new.
+
+A fresh clone of commit 24a86ca, run the same way with an empty HOME on an
+otherwise idle machine, passed 11 of 11 steps in 596 s:
+
+.. code-block:: text
+
+   PASS top_floorplan_check (2 s)
+   ci took 596 s
+   ci: 11 passed, 0 failed
