@@ -27,6 +27,13 @@ set eco_route_checkpoint 0
 # The repair times the nets that it changes on placement estimates (eco_estimate_changed): with none, it read T34's
 # worst path at +0.1 ps after its changes, with 693 drivers left without parasitics, and the route gave -39.0 ps.
 set eco_estimate_changed 1
+# The placement estimate takes the platform's wire values (32.3 ohm and 0.173 fF a micron), and on T37's final
+# database it gave nets of 10 fF and more (4,364 of them) 1.46 times less capacitance and 0.96 times the resistance
+# that extraction found (scripts/estimate_fit.py on flow/scripts/estimate_spef.tcl's SPEF): the route's detours and
+# its neighbours. Timed on the platform's values, the second pass's repair read the worst path (a cfg_reorder copy's
+# buffer to partition 3, resized up) at +8.0 ps with its net at 39.6 fF and 110.6 ps of wire, and extraction gave
+# 61.1 fF, 177.1 ps and -55.4 ps. The repair therefore estimates the nets that it changes with the fitted values.
+set_wire_rc -signal -resistance [expr {0.0323151 * 0.961}] -capacitance [expr {0.173323 * 1.457}]
 set eco_full_route_args {-allow_congestion -congestion_iterations 20}
 
 # The divided clock's hold is repaired one corner a session before this step (flow/scripts/eco_hold.tcl), since

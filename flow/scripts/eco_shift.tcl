@@ -10,6 +10,11 @@ if {$parasitics_first} {
   read_spef $build/5_3_fill_ff.spef
 }
 read_constraints $::env(SDC_SHIFT)
+# A level's shift_setup.tcl may correct this session's reading of its test clocks and set shift_hold_max_buffers.
+set shift_hold_max_buffers 3
+if {[file exists $level_dir/shift_setup.tcl]} {
+  source $level_dir/shift_setup.tcl
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 if {!$parasitics_first} {
   read_spef $build/5_3_fill_ff.spef
@@ -22,8 +27,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Each shift-mode hold miss gets buffers at its endpoint, one for every 8 ps short of a 5 ps margin, since the
-# functional ECO's routing that follows took one of the partition's from +1 ps to -0.1 ps (run E3). The resizer's own
+# Each shift-mode hold miss gets buffers at its endpoint, one for every 8 ps short of a 5 ps margin (at most
+# shift_hold_max_buffers), since the functional ECO's routing that follows took one of the partition's from +1 ps to
+# -0.1 ps (run E3). The resizer's own
 # hold repair judged the misses with its new nets unextracted: it reported a synchronizer fixed that stayed at -5 ps.
 # The new cells are legalized and routed by the functional ECO that follows, which reads their names.
 remove_fillers
@@ -33,7 +39,7 @@ foreach end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 
 }
 foreach item $misses {
   lassign $item pin slack
-  set count [expr {min(3, int(ceil((5.0 - $slack) / 8.0)))}]
+  set count [expr {min($shift_hold_max_buffers, int(ceil((5.0 - $slack) / 8.0)))}]
   # An output port's buffers go beside its pin, and legalization takes them into the core. A net that the level
   # holds (the top's MAC port nets, whose window the tree stage matched) gets none, and the miss stays for sign-off.
   set inst [sta::sta_to_db_inst [$pin instance]]
