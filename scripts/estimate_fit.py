@@ -89,7 +89,8 @@ def main():
         band = [r for r in rows if low <= r[0] < high]
         if band:
             cap, res, cap_median, res_median = ratios(band)
-            print(f'{low:>4} to {high:<6} {len(band):6d}  {cap:5.3f} ({cap_median:5.3f})        {res:5.3f} ({res_median:5.3f})')
+            print(f'{low:>4} to {high:<6} {len(band):6d}  {cap:5.3f} ({cap_median:5.3f})'
+                  f'        {res:5.3f} ({res_median:5.3f})')
     fit = [r for r in rows if r[0] >= min_ff]
     if not fit:
         sys.exit(f'estimate_fit: no net of {min_ff} fF or more')

@@ -41,6 +41,37 @@ foreach instance $block_instances {
 set ::clock_tree_built 1
 read_sdc [env SDC]
 set_propagated_clock [all_clocks]
+# In shift, scan_mode holds the register file's clock gate open through its test enable, and OpenSTA passes no edge
+# through a gate so held: the test clock that the shift SDC generates on its output (scan_axi_clk) starts at zero,
+# without the tree above the gate, which sign-off times as a buffer there. Flat timing of run T37 read axi_aclk's
+# output hold at -253.3 ps at SS and three register-file-to-core paths at -76.0 to -13.6 ps from that alone. The
+# generated clock therefore takes the test clock's own arrival at the gate's clock pin and the gate's rising delay
+# from that pin to its output, early and late, as source latency here (the flow's shift pass does the same,
+# flow/rel_top/shift_setup.tcl). No credit is taken for the trunk that the gate shares with the registers.
+if {$mode eq "shift"} {
+  set gate_clock_pin [get_pins u_clock_div.u_gate/CLK]
+  if {[llength $gate_clock_pin] != 1 || [llength [get_clocks -quiet scan_axi_clk]] != 1} {
+    error "flat timing: no clock gate u_clock_div.u_gate or no clock scan_axi_clk in shift"
+  }
+  set gate_early [get_property $gate_clock_pin arrival_min_rise]
+  set gate_late [get_property $gate_clock_pin arrival_max_rise]
+  set gate_delays {}
+  foreach edge [get_timing_edges -from $gate_clock_pin -to [get_pins u_clock_div.u_gate/GCLK]] {
+    lappend gate_delays [list [get_property -object_type timing_arc $edge delay_min_rise] \
+      [get_property -object_type timing_arc $edge delay_max_rise]]
+  }
+  if {![llength $gate_delays]} { error "flat timing: no arc from the clock gate's CLK to GCLK" }
+  set gate_delay_early [tcl::mathfunc::max {*}[lmap pair $gate_delays { lindex $pair 0 }]]
+  set gate_delay_late [tcl::mathfunc::max {*}[lmap pair $gate_delays { lindex $pair 1 }]]
+  if {![string is double -strict $gate_early] || ![string is double -strict $gate_late] || $gate_early <= 0 \
+      || $gate_delay_early <= 0} {
+    error "flat timing: no test clock arrival at u_clock_div.u_gate/CLK ($gate_early, $gate_late) or no gate delay"
+  }
+  set gate_early [expr {$gate_early + $gate_delay_early}]
+  set gate_late [expr {$gate_late + $gate_delay_late}]
+  set_clock_latency -source -early $gate_early [get_clocks scan_axi_clk]
+  set_clock_latency -source -late $gate_late [get_clocks scan_axi_clk]
+}
 report_parasitic_annotation -report_unannotated > $::env(REPORT).annotation
 
 proc ps {seconds} {
@@ -65,6 +96,9 @@ proc negative_total {side} {
 
 set report [open $::env(REPORT) w]
 puts $report "corner $corner mode $mode"
+if {$mode eq "shift"} {
+  puts $report [format "scan_axi_clk_source_latency_ps %.1f early %.1f late" $gate_early $gate_late]
+}
 set misses {}
 
 # setup and hold over every path of the hierarchy

@@ -37,6 +37,12 @@ mkdir -p "$work/wrong_root/rel_top" "$work/wrong_root/rel_port"
 for file in rel_top/6_final.v rel_top/6_final_ss.spef rel_port/6_final.v; do ln -sfn "$(realpath "$root/$file")" "$work/wrong_root/$file"; done
 ln -sfn "$(realpath "$root/rel_top/6_final_ss.spef")" "$work/wrong_root/rel_port/6_final_ss.spef"
 run_case wrong_spef FLAT_ROOT="$work/wrong_root" &
+
+# shift constraints without the register file's generated test clock leave the clock gate's latency nowhere to go
+grep -v 'scan_axi_clk' constraints/rel_top_shift.sdc > "$work/no_gate_clock.sdc"
+grep -q 'scan_axi_clk' "$work/no_gate_clock.sdc" && { echo "flat-timing-cases: FAIL, the gate's clock lines stayed"; exit 1; }
+( make -s flat-run FLAT_MODE=shift FLAT_CORNER=ss FLAT_ROOT="$root" FLAT_OUT="$work/no_gate_clock" \
+    FLAT_SDC_shift="$work/no_gate_clock.sdc" > "$work/no_gate_clock.log" 2>&1; echo $? > "$work/no_gate_clock.status" ) &
 wait
 
 failed=0
@@ -64,6 +70,10 @@ verdict missing_spef $ok "$(grep -m1 -o 'flat timing: .*' "$work/missing_spef.lo
 ok=no
 grep -q "^MISS .*parasitics" "$work/wrong_spef.log" && grep -q "^unannotated_drivers [1-9]" "$work/wrong_spef/func_ss.txt" && ok=yes
 verdict wrong_spef $ok "$(grep -m1 '^unannotated_drivers' "$work/wrong_spef/func_ss.txt" 2>/dev/null || echo 'no count')"
+
+ok=no
+grep -q "no clock scan_axi_clk in shift" "$work/no_gate_clock.log" && ok=yes
+verdict no_gate_clock $ok "$(grep -m1 -o 'flat timing: .*' "$work/no_gate_clock.log" || echo 'no finding')"
 
 if [ "$failed" -gt 0 ]; then
   echo "flat-timing-cases: FAIL, $failed bad inputs passed"

@@ -6,23 +6,37 @@
 # the gate. Sign-off times the gate as a buffer in shift and reads that latency. Run T37's shift pass read axi_aclk's
 # output hold at -190.5 ps at FF and sign-off -13.5 ps after the pass's three buffers; a probe of T37's final
 # database with this pass's reading (one corner, FF) gave -160.5 ps, and the test clock reaches the gate's clock pin
-# 129.6 ps (early) to 149.6 ps (late) after the port. The pass therefore gives the generated clock the test clock's
-# own arrival at that pin as source latency, early and late, in this session only (the shift SDC leaves it out).
+# 129.6 ps (early) to 149.6 ps (late) after the port, and its output about 18 ps later. The pass therefore gives the
+# generated clock the test clock's own arrival at the gate's clock pin and the gate's rising delay from that pin to its
+# output as source latency, early and late, in this session only (the shift SDC leaves it out); flat timing does the
+# same (scripts/flat_timing.tcl). Run T39's pass took the arrival at the clock pin alone, without the gate's delay.
 if {![info exists ::env(CONSTRAINTS_ON_PARASITICS)] || $::env(CONSTRAINTS_ON_PARASITICS) != 1} {
   error "shift_setup: the test clock's arrival at the clock gate needs the parasitics read before the constraints"
 }
 set gate_clock_pin [get_pins u_clock_div.u_gate/CLK]
 set gate_early [get_property $gate_clock_pin arrival_min_rise]
 set gate_late [get_property $gate_clock_pin arrival_max_rise]
-if {![string is double -strict $gate_early] || ![string is double -strict $gate_late] || $gate_early <= 0} {
-  error "shift_setup: no test clock arrival at u_clock_div.u_gate/CLK ($gate_early, $gate_late)"
+set gate_delays {}
+foreach edge [get_timing_edges -from $gate_clock_pin -to [get_pins u_clock_div.u_gate/GCLK]] {
+  lappend gate_delays [list [get_property -object_type timing_arc $edge delay_min_rise] \
+    [get_property -object_type timing_arc $edge delay_max_rise]]
 }
+if {![llength $gate_delays]} { error "shift_setup: no arc from the clock gate's CLK to GCLK" }
+set gate_delay_early [tcl::mathfunc::max {*}[lmap pair $gate_delays { lindex $pair 0 }]]
+set gate_delay_late [tcl::mathfunc::max {*}[lmap pair $gate_delays { lindex $pair 1 }]]
+if {![string is double -strict $gate_early] || ![string is double -strict $gate_late] || $gate_early <= 0
+    || $gate_delay_early <= 0} {
+  error "shift_setup: no test clock arrival at u_clock_div.u_gate/CLK ($gate_early, $gate_late) or no gate delay"
+}
+set gate_early [expr {$gate_early + $gate_delay_early}]
+set gate_late [expr {$gate_late + $gate_delay_late}]
 set_clock_latency -source -early $gate_early [get_clocks scan_axi_clk]
 set_clock_latency -source -late $gate_late [get_clocks scan_axi_clk]
 puts [format "shift_setup: scan_axi_clk source latency %.1f ps early, %.1f ps late" $gate_early $gate_late]
 
-# With that reading, axi_aclk's miss before the pass (about -61 ps at FF on T37's route) is larger than three buffers
-# can take (about 8 ps each at FF), so the top allows up to six at an endpoint. Each also delays axi_aclk in func, the
-# reference of the AXI ports' budgets: six take about 60 ps at FF and 150 ps at SS from the AXI inputs' setup (T37's
-# sign-off: +320.9 ps at SS) and the outputs' hold (+127.1 ps at FF, +238.5 ps at SS).
+# With that reading, axi_aclk's miss before the pass (-61.1 ps at FF on T37's route in run T39, without the gate's
+# delay) is larger than three buffers can take (about 8 ps each at FF), so the top allows up to six at an endpoint.
+# Each also delays axi_aclk in func, the reference of the AXI ports' budgets: six take about 60 ps at FF and 150 ps
+# at SS from the AXI inputs' setup (T37's sign-off: +320.9 ps at SS) and the outputs' hold (+127.1 ps at FF,
+# +238.5 ps at SS).
 set shift_hold_max_buffers 6

@@ -13,6 +13,8 @@ read_constraints $::env(SDC_FUNC)
 source $::platform/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(ESTIMATE_OUT).spef
 foreach corner {ss ff} {
-  if {![file exists $::env(ESTIMATE_OUT)_$corner.spef]} { error "estimate_spef: $::env(ESTIMATE_OUT)_$corner.spef not written" }
+  if {![file exists $::env(ESTIMATE_OUT)_$corner.spef]} {
+    error "estimate_spef: $::env(ESTIMATE_OUT)_$corner.spef not written"
+  }
 }
 puts "estimate_spef: $::env(ESTIMATE_OUT)_ss.spef and _ff.spef written"
