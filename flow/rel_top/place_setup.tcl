@@ -31,6 +31,67 @@ foreach inst [$block getInsts] {
 if {$members < 50} { error "register column: only $members register-file cells found" }
 puts "register column: $members cells, x up to [format %.2f [ord::dbu_to_microns $column_east]] um"
 
+# The register file's core-domain copies of the configuration, one set for each column of partition and bank
+# (rtl/rel_regfile.sv), each take one register as their input and drive one partition's pins or one bank, so the
+# placer may put them anywhere on the line between: run T37 placed partition 3's cfg_reorder copies at x = 422 um,
+# 229 um west of its pins, and their buffer's wire took 177.1 ps of the worst path at SS (-55.4 ps), and flat timing
+# lost 169.8 ps there in the partition's input buffer behind that wire. Each column's copies are held to a region over
+# their loads: the copies that only the partition reads (cfg_reorder, cfg_coalesce, cfg_rto_shift, cfg_rto_min) to
+# 12 um above and 20 um either side of those pins, and those that the bank reads too (cfg_restart, cfg_tick) to the
+# band over the partition's pins and the bank's SRAMs. Other cells may share the regions.
+set partition_buses {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8}
+set bank_buses {cfg_restart 8 cfg_tick 16}
+set partition_top_um [ord::dbu_to_microns $partition_top]
+for {set column 0} {$column < 4} {incr column} {
+  set partition [$block findInst "g_port\\\[$column\\\].u_port"]
+  if {$partition eq "NULL"} { error "configuration columns: no partition $column" }
+  set pins_x {}
+  foreach {bus width} $partition_buses {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      set iterm [$partition findITerm "$bus\[$bit\]"]
+      if {$iterm eq "NULL"} { error "configuration columns: no pin $bus\[$bit\] on partition $column" }
+      set box [$iterm getBBox]
+      lappend pins_x [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+  }
+  set pins_low [tcl::mathfunc::min {*}$pins_x]
+  set pins_high [tcl::mathfunc::max {*}$pins_x]
+  set bank_x {}
+  set bank_prefix "g_bank\\\[$column\\\].u_bank."
+  foreach inst [$block getInsts] {
+    if {[string first $bank_prefix [$inst getName]] == 0 && [string match *u_ram [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend bank_x [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+  }
+  if {[llength $bank_x] != 8} { error "configuration columns: [expr {[llength $bank_x] / 2}] SRAMs in bank $column, not 4" }
+  set core_low [ord::dbu_to_microns [$core xMin]]
+  set core_high [ord::dbu_to_microns [$core xMax]]
+  set port_box [list [expr {max($core_low, $pins_low - 20.0)}] $partition_top_um \
+    [expr {min($core_high, $pins_high + 20.0)}] [expr {$partition_top_um + 12.0}]]
+  set bank_box [list [expr {max($core_low, min($pins_low, [tcl::mathfunc::min {*}$bank_x]) - 10.0)}] $partition_top_um \
+    [expr {min($core_high, max($pins_high, [tcl::mathfunc::max {*}$bank_x]) + 10.0)}] [ord::dbu_to_microns [$core yMax]]]
+  foreach {kind buses box} [list port $partition_buses $port_box bank $bank_buses $bank_box] {
+    set name configuration_${kind}_$column
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box { ord::microns_to_dbu $value }] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach {bus width} $buses {
+      for {set bit [expr {$column * $width}]} {$bit < ($column + 1) * $width} {incr bit} {
+        set inst [$block findInst "$bus\\\[$bit\\\]\$_DFF_P_"]
+        if {$inst eq "NULL"} { error "configuration columns: no register $bus\[$bit\]" }
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts [format "configuration column %d (%s): %d registers in x %.1f to %.1f um, y %.1f to %.1f um" $column $kind \
+      $members {*}[list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]]
+  }
+}
+
 # sites of the core_clk trunk, kept free until the clock tree stage; a site that would cover a tap cell moves east
 # past it
 source $level_dir/clock_plan.tcl
