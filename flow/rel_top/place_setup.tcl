@@ -35,18 +35,18 @@ puts "register column: $members cells, x up to [format %.2f [ord::dbu_to_microns
 # (rtl/rel_regfile.sv), each take one register as their input and drive one partition's pins or one bank, so the
 # placer may put them anywhere on the line between: run T37 placed partition 3's cfg_reorder copies at x = 422 um,
 # 229 um west of its pins, and their buffer's wire took 177.1 ps of the worst path at SS (-55.4 ps), and flat timing
-# lost 169.8 ps there in the partition's input buffer behind that wire. Each column's copies are held to a region over
-# their loads: the copies that only the partition reads (cfg_reorder, cfg_coalesce, cfg_rto_shift, cfg_rto_min) to
-# 12 um above and 20 um either side of those pins, and those that the bank reads too (cfg_restart, cfg_tick) to the
-# band over the partition's pins and the bank's SRAMs. Other cells may share the regions.
-set partition_buses {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8}
-set bank_buses {cfg_restart 8 cfg_tick 16}
+# lost 169.8 ps there in the partition's input buffer behind that wire. The copies of columns 1 to 3 are held to a
+# region over their loads: from 20 um beyond the partition's configuration pins to the far side of the bank's SRAMs,
+# and 24 um above the partitions. The regions are disjoint, since RePlAce diverged on nested ones (GPL-0304); column
+# 0 lies beside the register column, where its copies come from, and has none. Other cells may share the regions.
+set column_buses {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 cfg_restart 8 cfg_tick 16}
+set pin_buses {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 cfg_restart 8}
 set partition_top_um [ord::dbu_to_microns $partition_top]
-for {set column 0} {$column < 4} {incr column} {
+for {set column 1} {$column < 4} {incr column} {
   set partition [$block findInst "g_port\\\[$column\\\].u_port"]
   if {$partition eq "NULL"} { error "configuration columns: no partition $column" }
   set pins_x {}
-  foreach {bus width} $partition_buses {
+  foreach {bus width} $pin_buses {
     for {set bit 0} {$bit < $width} {incr bit} {
       set iterm [$partition findITerm "$bus\[$bit\]"]
       if {$iterm eq "NULL"} { error "configuration columns: no pin $bus\[$bit\] on partition $column" }
@@ -54,8 +54,6 @@ for {set column 0} {$column < 4} {incr column} {
       lappend pins_x [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
     }
   }
-  set pins_low [tcl::mathfunc::min {*}$pins_x]
-  set pins_high [tcl::mathfunc::max {*}$pins_x]
   set bank_x {}
   set bank_prefix "g_bank\\\[$column\\\].u_bank."
   foreach inst [$block getInsts] {
@@ -65,31 +63,27 @@ for {set column 0} {$column < 4} {incr column} {
     }
   }
   if {[llength $bank_x] != 8} { error "configuration columns: [expr {[llength $bank_x] / 2}] SRAMs in bank $column, not 4" }
-  set core_low [ord::dbu_to_microns [$core xMin]]
-  set core_high [ord::dbu_to_microns [$core xMax]]
-  set port_box [list [expr {max($core_low, $pins_low - 20.0)}] $partition_top_um \
-    [expr {min($core_high, $pins_high + 20.0)}] [expr {$partition_top_um + 12.0}]]
-  set bank_box [list [expr {max($core_low, min($pins_low, [tcl::mathfunc::min {*}$bank_x]) - 10.0)}] $partition_top_um \
-    [expr {min($core_high, max($pins_high, [tcl::mathfunc::max {*}$bank_x]) + 10.0)}] [ord::dbu_to_microns [$core yMax]]]
-  foreach {kind buses box} [list port $partition_buses $port_box bank $bank_buses $bank_box] {
-    set name configuration_${kind}_$column
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    lassign [lmap value $box { ord::microns_to_dbu $value }] x1 y1 x2 y2
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach {bus width} $buses {
-      for {set bit [expr {$column * $width}]} {$bit < ($column + 1) * $width} {incr bit} {
-        set inst [$block findInst "$bus\\\[$bit\\\]\$_DFF_P_"]
-        if {$inst eq "NULL"} { error "configuration columns: no register $bus\[$bit\]" }
-        $group addInst $inst
-        incr members
-      }
+  set low [expr {min([tcl::mathfunc::min {*}$pins_x] - 20.0, [tcl::mathfunc::min {*}$bank_x])}]
+  set high [expr {max([tcl::mathfunc::max {*}$pins_x] + 20.0, [tcl::mathfunc::max {*}$bank_x])}]
+  set low [expr {max($low, [ord::dbu_to_microns [$core xMin]])}]
+  set high [expr {min($high, [ord::dbu_to_microns [$core xMax]])}]
+  set name configuration_column_$column
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $low] $partition_top [ord::microns_to_dbu $high] \
+    [expr {$partition_top + [ord::microns_to_dbu 24.0]}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach {bus width} $column_buses {
+    for {set bit [expr {$column * $width}]} {$bit < ($column + 1) * $width} {incr bit} {
+      set inst [$block findInst "$bus\\\[$bit\\\]\$_DFF_P_"]
+      if {$inst eq "NULL"} { error "configuration columns: no register $bus\[$bit\]" }
+      $group addInst $inst
+      incr members
     }
-    puts [format "configuration column %d (%s): %d registers in x %.1f to %.1f um, y %.1f to %.1f um" $column $kind \
-      $members {*}[list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]]
   }
+  puts [format "configuration column %d: %d registers in x %.1f to %.1f um, y %.1f to %.1f um" $column $members \
+    $low $high $partition_top_um [expr {$partition_top_um + 24.0}]]
 }
 
 # sites of the core_clk trunk, kept free until the clock tree stage; a site that would cover a tap cell moves east
