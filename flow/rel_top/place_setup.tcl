@@ -36,9 +36,10 @@ puts "register column: $members cells, x up to [format %.2f [ord::dbu_to_microns
 # placer may put them anywhere on the line between: run T37 placed partition 3's cfg_reorder copies at x = 422 um,
 # 229 um west of its pins, and their buffer's wire took 177.1 ps of the worst path at SS (-55.4 ps), and flat timing
 # lost 169.8 ps there in the partition's input buffer behind that wire. The copies of columns 1 to 3 are held to a
-# region over their loads: from 20 um beyond the partition's configuration pins to the far side of the bank's SRAMs,
-# and 24 um above the partitions. The regions are disjoint, since RePlAce diverged on nested ones (GPL-0304); column
-# 0 lies beside the register column, where its copies come from, and has none. Other cells may share the regions.
+# region between their loads: from 20 um beyond the partition's configuration pins to the near edge of the bank's
+# SRAMs, and 24 um above the partitions. RePlAce diverged on nested regions (GPL-0304) and on regions over the SRAMs,
+# whose free area it took as negative (GPL-0302, GPL-0307); column 0 lies beside the register column, where its
+# copies come from, and has none. Other cells may share the regions.
 set column_buses {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 cfg_restart 8 cfg_tick 16}
 set pin_buses {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 cfg_restart 8}
 set partition_top_um [ord::dbu_to_microns $partition_top]
@@ -63,8 +64,20 @@ for {set column 1} {$column < 4} {incr column} {
     }
   }
   if {[llength $bank_x] != 8} { error "configuration columns: [expr {[llength $bank_x] / 2}] SRAMs in bank $column, not 4" }
-  set low [expr {min([tcl::mathfunc::min {*}$pins_x] - 20.0, [tcl::mathfunc::min {*}$bank_x])}]
-  set high [expr {max([tcl::mathfunc::max {*}$pins_x] + 20.0, [tcl::mathfunc::max {*}$bank_x])}]
+  # between the SRAMs' near edge and 20 um beyond the pins: over the SRAMs, RePlAce found no free area
+  set pins_low [tcl::mathfunc::min {*}$pins_x]
+  set pins_high [tcl::mathfunc::max {*}$pins_x]
+  set bank_low [tcl::mathfunc::min {*}$bank_x]
+  set bank_high [tcl::mathfunc::max {*}$bank_x]
+  if {$bank_high <= $pins_low} {
+    set low $bank_high
+    set high [expr {$pins_high + 20.0}]
+  } elseif {$bank_low >= $pins_high} {
+    set low [expr {$pins_low - 20.0}]
+    set high $bank_low
+  } else {
+    error "configuration columns: bank $column's SRAMs overlap its partition's pins in x"
+  }
   set low [expr {max($low, [ord::dbu_to_microns [$core xMin]])}]
   set high [expr {min($high, [ord::dbu_to_microns [$core xMax]])}]
   set name configuration_column_$column
