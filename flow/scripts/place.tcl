@@ -12,6 +12,11 @@ if {[file exists $level_dir/place_setup.tcl]} {
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# level's own moves on the global placement, which detailed placement legalizes
+if {[file exists $level_dir/place_post.tcl]} {
+  source $level_dir/place_post.tcl
+}
+
 # scan chains by location
 source flow/scripts/scan_stitch.tcl
 

@@ -1,0 +1,51 @@
+# The register file's core-domain copies of the configuration, one set for each column of partition and bank
+# (rtl/rel_regfile.sv), each take one register as their input and drive one partition's pins or one bank, so the
+# placer may put them anywhere on the line between: run T37 placed partition 3's cfg_reorder copies at x = 422 um,
+# 229 um west of its pins, and their buffer's wire took 177.1 ps of the worst path at SS (-55.4 ps), and flat timing
+# lost 169.8 ps there in the partition's input buffer behind that wire. After global placement each copy therefore
+# moves to the mean place of its loads, and detailed placement legalizes it there. Regions served worse: RePlAce
+# diverged on them (GPL-0304 on nested ones, GPL-0302 and GPL-0307 where it took a small region's free area as
+# negative).
+set block [ord::get_db_block]
+set moved 0
+set distance 0.0
+foreach {bus width} {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 cfg_restart 8 cfg_tick 16} {
+  for {set bit 0} {$bit < 4 * $width} {incr bit} {
+    set inst [$block findInst "$bus\\\[$bit\\\]\$_DFF_P_"]
+    if {$inst eq "NULL"} { error "configuration copies: no register $bus\[$bit\]" }
+    set out [$inst findITerm QN]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} { error "configuration copies: $bus\[$bit\] drives no net" }
+    # the flop's QN reaches its loads through an inverter, which moves with it
+    set xs {}
+    set ys {}
+    set followers {}
+    foreach load [[$out getNet] getITerms] {
+      if {$load eq $out} continue
+      set cell [$load getInst]
+      set ends [list $load]
+      if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && [$cell findITerm Y] ne "NULL" \
+          && [[$cell findITerm Y] getNet] ne "NULL"} {
+        lappend followers $cell
+        set ends {}
+        foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+          if {[$iterm getInst] ne $cell} { lappend ends $iterm }
+        }
+      }
+      foreach end $ends {
+        set box [$end getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {![llength $xs]} { error "configuration copies: $bus\[$bit\] has no loads" }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    foreach cell $followers { $cell setLocation $x $y }
+    set old [$inst getLocation]
+    set distance [expr {$distance + abs($x - [lindex $old 0]) + abs($y - [lindex $old 1])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts [format "configuration copies: %d registers moved to their loads, %.0f um in all" $moved \
+  [ord::dbu_to_microns $distance]]
