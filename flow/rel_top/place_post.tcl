@@ -48,4 +48,4 @@ foreach {bus width} {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 
   }
 }
 puts [format "configuration copies: %d registers moved to their loads, %.0f um in all" $moved \
-  [ord::dbu_to_microns $distance]]
+  [expr {$distance / [$block getDbUnitsPerMicron]}]]
