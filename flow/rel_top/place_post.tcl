@@ -6,11 +6,20 @@
 # moves to the mean place of its loads, and detailed placement legalizes it there. Regions served worse: RePlAce
 # diverged on them (GPL-0304 on nested ones, GPL-0302 and GPL-0307 where it took a small region's free area as
 # negative).
+# Column 0 lies beside the register column, where its copies come from, and stays as placed: moved onto its
+# partition's pins, under the register column's region, 20 of its cells found no legal site (DPL-0036, T40's first
+# placement). The others go no lower than the row above the partitions, whose pins lie on their north edges.
 set block [ord::get_db_block]
+set floor 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rel_port"} {
+    set floor [expr {max($floor, [[$inst getBBox] yMax] + [ord::microns_to_dbu 1.08])}]
+  }
+}
 set moved 0
 set distance 0.0
 foreach {bus width} {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 cfg_restart 8 cfg_tick 16} {
-  for {set bit 0} {$bit < 4 * $width} {incr bit} {
+  for {set bit $width} {$bit < 4 * $width} {incr bit} {
     set inst [$block findInst "$bus\\\[$bit\\\]\$_DFF_P_"]
     if {$inst eq "NULL"} { error "configuration copies: no register $bus\[$bit\]" }
     set out [$inst findITerm QN]
@@ -39,7 +48,7 @@ foreach {bus width} {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 
     }
     if {![llength $xs]} { error "configuration copies: $bus\[$bit\] has no loads" }
     set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set y [expr {max($floor, int([tcl::mathop::+ {*}$ys] / [llength $ys]))}]
     foreach cell $followers { $cell setLocation $x $y }
     set old [$inst getLocation]
     set distance [expr {$distance + abs($x - [lindex $old 0]) + abs($y - [lindex $old 1])}]
