@@ -121,7 +121,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 
 # hold in shift, whose checks between the FIFO sides and at the reset synchronizers the functional mode leaves out
 $(BUILD_DIR)/shift.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/shift_hold.tcl $(SDC_SHIFT),openroad -version)
+	$(call stamp,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/shift_hold.tcl $(wildcard $(LEVEL_DIR)/shift_setup.tcl) $(SDC_SHIFT),openroad -version)
 
 $(BUILD_DIR)/4_2_shift.odb: $(BUILD_DIR)/shift.stamp
 	$(call run,4_2_shift,SHIFT_INPUT=4_cts SHIFT_OUTPUT=4_2_shift $(OPENROAD) $(SCRIPTS)/shift_hold.tcl)

@@ -1,5 +1,6 @@
-# The top's reading of shift mode in the ECO's shift pass (flow/scripts/eco_shift.tcl), after the extracted
-# parasitics and the shift constraints.
+# The top's reading of shift mode in the shift-mode hold repair after the tree (flow/scripts/shift_hold.tcl, on
+# placement estimates) and in the ECO's shift pass (flow/scripts/eco_shift.tcl, on the extracted parasitics), after
+# the shift constraints.
 
 # With scan_mode held at 1, the register file's clock gate has its test enable constant, and OpenSTA passes no edge
 # through it: the test clock generated on its output (scan_axi_clk) starts at zero, without the tree's latency up to
@@ -10,8 +11,12 @@
 # generated clock the test clock's own arrival at the gate's clock pin and the gate's rising delay from that pin to its
 # output as source latency, early and late, in this session only (the shift SDC leaves it out); flat timing does the
 # same (scripts/flat_timing.tcl). Run T39's pass took the arrival at the clock pin alone, without the gate's delay.
-if {![info exists ::env(CONSTRAINTS_ON_PARASITICS)] || $::env(CONSTRAINTS_ON_PARASITICS) != 1} {
-  error "shift_setup: the test clock's arrival at the clock gate needs the parasitics read before the constraints"
+# Read in the hold repair after the tree without it, the zero latency made hold misses of up to -257.4 ps on the
+# register file's paths into the core and axi_aclk, and that repair put 897 buffers in (T40's first tree stage). T37's
+# database, from the same stage, has sixteen of them, about 330 ps, between the register file and a cfg_reorder copy,
+# whose setup then missed by 35.6 ps at SS in T39 with 531 ps of slew at its D pin.
+if {![info exists shift_parasitics_ready] || !$shift_parasitics_ready} {
+  error "shift_setup: the test clock's arrival at the clock gate needs the parasitics before this file"
 }
 set gate_clock_pin [get_pins u_clock_div.u_gate/CLK]
 set gate_early [get_property $gate_clock_pin arrival_min_rise]

@@ -10,8 +10,10 @@ if {$parasitics_first} {
   read_spef $build/5_3_fill_ff.spef
 }
 read_constraints $::env(SDC_SHIFT)
-# A level's shift_setup.tcl may correct this session's reading of its test clocks and set shift_hold_max_buffers.
+# A level's shift_setup.tcl may correct this session's reading of its test clocks and set shift_hold_max_buffers; it
+# reads the clocks' arrivals, so it needs the parasitics read before the constraints.
 set shift_hold_max_buffers 3
+set shift_parasitics_ready $parasitics_first
 if {[file exists $level_dir/shift_setup.tcl]} {
   source $level_dir/shift_setup.tcl
 }
