@@ -15,8 +15,19 @@
 # register file's paths into the core and axi_aclk, and that repair put 897 buffers in (T40's first tree stage). T37's
 # database, from the same stage, has sixteen of them, about 330 ps, between the register file and a cfg_reorder copy,
 # whose setup then missed by 35.6 ps at SS in T39 with 531 ps of slew at its D pin.
-if {![info exists shift_parasitics_ready] || !$shift_parasitics_ready} {
-  error "shift_setup: the test clock's arrival at the clock gate needs the parasitics before this file"
+if {![info exists shift_parasitics_ready] || !$shift_parasitics_ready || ![info exists shift_corners]} {
+  error "shift_setup: the test clock's arrival at the clock gate needs the parasitics and the corner count first"
+}
+# With both corners loaded (the hold repair after the tree), the arrival takes its early value from the fast corner
+# and its late value from the slow one: T40's second tree stage read 169.1 ps early and 298.3 ps late and still put
+# 812 buffers in. There the register file's test clock is left out of the hold repair, as the functional repair
+# leaves out axi_clk (hold_setup.tcl), and the ECO's shift pass, with the fast corner alone, repairs it with the
+# latency below.
+if {$shift_corners > 1} {
+  set_false_path -hold -from [get_clocks scan_axi_clk]
+  set_false_path -hold -to [get_clocks scan_axi_clk]
+  puts "shift_setup: scan_axi_clk left out of this session's hold repair"
+  return
 }
 set gate_clock_pin [get_pins u_clock_div.u_gate/CLK]
 set gate_early [get_property $gate_clock_pin arrival_min_rise]

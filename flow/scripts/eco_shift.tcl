@@ -14,6 +14,7 @@ read_constraints $::env(SDC_SHIFT)
 # reads the clocks' arrivals, so it needs the parasitics read before the constraints.
 set shift_hold_max_buffers 3
 set shift_parasitics_ready $parasitics_first
+set shift_corners 1
 if {[file exists $level_dir/shift_setup.tcl]} {
   source $level_dir/shift_setup.tcl
 }

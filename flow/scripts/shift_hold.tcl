@@ -10,8 +10,10 @@ set_wire_rc -clock -layer M5
 # resets get hold checks that the functional constraints leave out. The margin stays below the functional repair's,
 # because the chains' own paths already have that one and 15 ps here took 1,611 buffers.
 estimate_parasitics -placement
-# A level's shift_setup.tcl may correct this session's reading of its test clocks, on the estimates just made.
+# A level's shift_setup.tcl may correct this session's reading of its test clocks, on the estimates just made; both
+# corners are loaded here.
 set shift_parasitics_ready 1
+set shift_corners 2
 if {[file exists $level_dir/shift_setup.tcl]} {
   source $level_dir/shift_setup.tcl
 }
