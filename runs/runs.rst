@@ -800,3 +800,13 @@ without taps.
      - 1
      - 8,987
      - ``top_closure_t37.rst``
+   * - T39
+     - ``rel_top``, T37's filled database; ECO of commit 8b2339c (changed nets estimated with wire values fitted to extraction, the divided test clock's latency in the shift pass)
+     - ECO in two passes; final database, one corner a session
+     - -38.1
+     - -739
+     - +9.3
+     - 0
+     - 0
+     - 9,150
+     - ``top_closure_t39.rst``
