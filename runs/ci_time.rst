@@ -228,3 +228,13 @@ otherwise idle machine, passed 11 of 11 steps in 596 s:
    PASS top_floorplan_check (2 s)
    ci took 596 s
    ci: 11 passed, 0 failed
+
+A fresh clone of commit edfea6b, run the same way with an empty HOME while
+an 8-thread top ECO ran beside it, passed 11 of 11 steps in 882 s (the
+wall time of the whole ``.ci/run``; the partition's placement took 441 s):
+
+.. code-block:: text
+
+   PASS port_place (441 s)
+   PASS top_synth (128 s)
+   ci: 11 passed, 0 failed
