@@ -24,24 +24,27 @@ foreach {bus width} {cfg_reorder 7 cfg_coalesce 4 cfg_rto_shift 4 cfg_rto_min 8 
     if {$inst eq "NULL"} { error "configuration copies: no register $bus\[$bit\]" }
     set out [$inst findITerm QN]
     if {$out eq "NULL" || [$out getNet] eq "NULL"} { error "configuration copies: $bus\[$bit\] drives no net" }
-    # the flop's QN reaches its loads through an inverter, which moves with it
+    # The flop's QN reaches its loads through an inverter, and timing-driven global placement may have put buffers
+    # behind it (T40: 393.8 um2 of them, and partition 3's copies stayed 225 um from their pins behind one); the
+    # whole chain of inverters and buffers is followed to the loads and moves with the flop.
     set xs {}
     set ys {}
     set followers {}
-    foreach load [[$out getNet] getITerms] {
-      if {$load eq $out} continue
-      set cell [$load getInst]
-      set ends [list $load]
-      if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && [$cell findITerm Y] ne "NULL" \
-          && [[$cell findITerm Y] getNet] ne "NULL"} {
-        lappend followers $cell
-        set ends {}
-        foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
-          if {[$iterm getInst] ne $cell} { lappend ends $iterm }
+    set frontier [list [$out getNet]]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "OUTPUT"} continue
+        set cell [$load getInst]
+        set y_pin [$cell findITerm Y]
+        if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && $y_pin ne "NULL" && [$y_pin getNet] ne "NULL" \
+            && [lsearch -exact $followers $cell] < 0} {
+          lappend followers $cell
+          lappend frontier [$y_pin getNet]
+          continue
         }
-      }
-      foreach end $ends {
-        set box [$end getBBox]
+        set box [$load getBBox]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
       }
