@@ -810,3 +810,23 @@ without taps.
      - 0
      - 9,150
      - ``top_closure_t39.rst``
+   * - T40
+     - ``rel_top``, T35's synthesis and floorplan; placement with the configuration copies moved to their loads (columns 1 and 2 only, see the record), shift-mode hold repair without the divided test clock (commit 6c77d2b)
+     - global route and repair on its parasitics (both corners)
+     - -25.4
+     - -117
+     - +10.0
+     - 0
+     - ---
+     - 9,004
+     - ``top_closure_t39.rst``
+   * - T40
+     - ``rel_top``, the same
+     - detailed route, fill, ECO in two passes; final database, one corner a session
+     - -28.5
+     - -273
+     - +7.6
+     - 0
+     - 2
+     - 9,120
+     - ``top_closure_t39.rst``

@@ -194,6 +194,10 @@ Flat timing of T39 (``make flat-timing``, commit 6c77d2b):
   with it); -5.6 ps at FF on six ``rx_rst_n`` removal checks inside the
   partitions, whose MAC-side registers the top's shift constraints clock at
   the partitions' ``rx_fclk`` pins without the tree (design review K7).
+* ``make flat-timing-cases`` on T39 (commit 280e7c7): every bad input
+  fails, the new one among them (shift constraints without the divided test
+  clock stop the run: "no clock gate u_clock_div.u_gate or no clock
+  scan_axi_clk in shift").
 * ``core_clk`` insertion 516.6 ps at SS, skew 120.3 ps (earliest bank 3's
   bitmap SRAM at 396.3 ps, latest partition 1's registers at 516.6 ps).
   ``rx_fclk`` insertion at most 143.8 ps, lane skew at most 9.7 ps,
@@ -228,3 +232,106 @@ that had judged its GDS (its levels check failed), so it counted the four
 partitions with their Liberty views alone; T37's and T39's count each with
 its own run's 10.79 mW (E6), 43.2 mW in all. The top's own instances sum to
 about 95 mW in both runs' instance tables.
+
+T40: placement to ECO
+---------------------
+
+``make`` from T35's synthesis and floorplan at commit 6c77d2b (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T37
+     - T40
+   * - placement, ideal clocks
+     - -5.5 ps (T35's placement)
+     - -6.0 ps
+   * - shift-mode hold repair after the tree
+     - (T35's)
+     - 29 buffers (897 with the divided test clock's false misses)
+   * - global route after its repair, both corners
+     - -3.9 ps, TNS -8 ps, 0 overflow
+     - -25.4 ps, TNS -117 ps, 0 overflow, hold +10.0 ps
+   * - detailed route
+     - 0 violations
+     - 1 violation
+   * - ECO first pass, after its electrical repair, SS
+     - -70.1 ps
+     - -57.0 ps on 247 endpoints
+   * - first pass routed and extracted
+     - -52.8 ps
+     - -42.8 ps on 82 endpoints
+   * - second pass, its repair's own reading
+     - +0.2 ps
+     - -20.2 ps, 5 endpoints left
+   * - final, SS alone
+     - -55.4 ps, TNS -867 ps
+     - -28.5 ps, TNS -273 ps
+   * - final, FF alone
+     - hold +9.7 ps
+     - hold +7.6 ps (``axi_clk`` +10.1 ps)
+   * - pins over the slew limit (flow's report)
+     - 135
+     - 33, worst 0.373 ns (``wire20144/A``)
+   * - router violations
+     - 0
+     - 2 (one M2 spacing miss, 13 nm from bank 1's context RAM, on
+       ``net15056``)
+   * - cells, standard-cell area
+     - 75,670, 9,098 um2
+     - 75,294, 9,120 um2
+
+The worst paths at SS are bank 1's ``s1_bypass`` to ``s2_distance[23]``
+(-28.5 ps) and ``[21]`` (-22.8 ps), and bank 0's ``s2_window[46]`` to
+``bank_ret_expected[6]`` (-20.3 ps). The both-corner report reads hold at
+-35.4 ps, which the fast corner alone does not (+7.6 ps): without the
+shift-mode buffers, the register file's paths into its copies now show the
+divided clock's mixed latency in the both-corner session, as ``axi_clk``'s
+own paths always did.
+
+The configuration copies did not all move. Partition 3's ``cfg_reorder``
+copies ended at x = 426.7 um in T40's placement, 225 um from their pins:
+timing-driven global placement kept the buffers it put in (393.8 um2), so
+the copies' inverters drove a buffer half way, and the move took them to
+that buffer. Columns 1 and 2 (``cfg_reorder[7]`` at x = 272.0 um,
+``[14]`` at 405.6 um) sit at their pins. The move now follows the whole
+chain of inverters and buffers to the loads and takes it along (commit
+45cc47a); T40 was not built with it.
+
+T40's sign-off, timing checks alone (``signoff run signoff/rel_top.toml
+-j 4 --only timing``, commit 280e7c7, on T40's final database; the other
+checks were not run on T40):
+
+* slack: setup at SS -28.5 ps, bank 1's ``s1_bypass`` to
+  ``s2_distance[23]``, 42 of 20,847 endpoints miss by 273 ps in all; the
+  record outputs' hold in shift -173.4 ps at SS, -146.5 ps at TT and
+  -132.4 ps at FF (152 of 245 each); every other slack item passes, hold in
+  both modes and ``axi_aclk``'s shift hold among them.
+* electrical: 30 pins over the slew limit at SS, 13 at TT and 17 at FF
+  (worst ``wire20144/A`` at 0.373 ns at SS).
+* corners and parasitics pass.
+
+What the next runs need
+-----------------------
+
+* A balance of the register leaves on the extraction, before the ECO's
+  shift pass so that shift hold sees it: on T39's extraction at SS the 300
+  ``core_clk`` register leaves arrive at 413.6 to 464.1 ps (median
+  441.7 ps), 144 of them more than 8 ps below the route balance's own target
+  (the 97th percentile less 12 ps, 449.0 ps here), and bank 1's two leaves
+  (``clkbuf_leaf_57`` of tap 2 and ``clkbuf_leaf_63`` of tap 3) 16.2 ps
+  apart. About 150 ``BUFx2`` of 18 ps would take them in. The route balanced
+  them on the global route's estimate of the trunk, which runs 60 to 85 ps
+  slow (T35's probe) and not alike on every branch.
+* The record outputs' shift hold and the partitions' ``rx_rst_n`` removal in
+  flat timing need the test clock mux of design review K7 at the top, with
+  the partition's own mux taken out (``rx_fclk`` insertion has 6.2 ps left),
+  and the partition signed off again.
+* ``core_clk`` skew through the hierarchy: the partitions' pins are padded
+  to the target less the midpoint of the view's clock tree path (158.5 ps),
+  and in context their trees add about 200 ps, behind a ``BUFx2`` that
+  drives the pin with a 72 ps edge where the view assumes a sharp one. A
+  sharper driver and the in-context latency would take the partitions'
+  registers 20 to 40 ps earlier, which the paths from the top into the
+  partitions pay for; their slack decides how far.
