@@ -310,7 +310,12 @@ checks were not run on T40):
   both modes and ``axi_aclk``'s shift hold among them.
 * electrical: 30 pins over the slew limit at SS, 13 at TT and 17 at FF
   (worst ``wire20144/A`` at 0.373 ns at SS).
-* corners and parasitics pass.
+* clocks: fails. Clock-pin slew at TT reaches 70.8 ps at
+  ``g_bank[3].u_bank.s2_base[1]`` (limit 60 ps, 10 of 8,834 pins over; T39
+  at most 55.8 ps); why the leaf step before the ECO (68 ps at SS) left it
+  was not read.
+* corners, parasitics, constrained, exceptions and sdc pass. The run ends
+  SIGNOFF FAIL on clocks (44 minutes).
 
 What the next runs need
 -----------------------
