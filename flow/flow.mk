@@ -105,7 +105,8 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 # placement and scan chains
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(LEVEL_DIR)/config.mk $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl \
-	  $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/report.tcl $(wildcard $(LEVEL_DIR)/place_setup.tcl) $(SDC_FUNC),openroad -version)
+	  $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/report.tcl $(wildcard $(LEVEL_DIR)/place_setup.tcl $(LEVEL_DIR)/place_post.tcl) \
+	  $(SDC_FUNC),openroad -version)
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 	$(call run,3_place,$(OPENROAD) $(SCRIPTS)/place.tcl)
@@ -162,7 +163,7 @@ $(BUILD_DIR)/%_tt.spef: $(BUILD_DIR)/%.odb $(SCRIPTS)/extract.tcl
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef FORCE
 	$(call stamp,$(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef $(SCRIPTS)/load.tcl \
 	  $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/eco.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/eco_setup.tcl $(LEVEL_DIR)/shift_setup.tcl) \
-	  $(ECO_HOLD_FILES) $(ECO_CLOCK_FILES) $(wildcard $(LEVEL_DIR)/eco.mk) $(SDC_FUNC) $(SDC_SHIFT) \
+	  $(ECO_BALANCE_FILES) $(ECO_HOLD_FILES) $(ECO_CLOCK_FILES) $(wildcard $(LEVEL_DIR)/eco.mk) $(SDC_FUNC) $(SDC_SHIFT) \
 	  $(if $(ECO_SECOND),$(SCRIPTS)/extract.tcl),$(ECO_OPTIONS)openroad -version)
 
 # A level may repair in two passes (ECO_PASSES = 2 in its eco.mk): the first writes 6_eco1, which is extracted at both corners, and
@@ -171,6 +172,9 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef 
 ECO_SECOND := $(filter 2,$(ECO_PASSES))
 ECO_OPTIONS := $(if $(ECO_SECOND),echo eco_passes 2;)$(if $(filter 1,$(CONSTRAINTS_ON_PARASITICS)),echo constraints_on_parasitics;)
 
+# A level with eco_balance_setup.tcl gets its clock leaves balanced on the route's extraction, with the slow corner
+# loaded alone, ahead of the shift pass, which starts from the balanced database (flow/scripts/eco_balance.tcl).
+ECO_BALANCE_FILES := $(if $(wildcard $(LEVEL_DIR)/eco_balance_setup.tcl),$(LEVEL_DIR)/eco_balance_setup.tcl $(SCRIPTS)/eco_balance.tcl)
 # A level with eco_hold_setup.tcl gets hold repair of the paths that it names one corner a session, fast corner
 # first, between the shift pass and the functional ECO (flow/scripts/eco_hold.tcl).
 ECO_HOLD_FILES := $(if $(wildcard $(LEVEL_DIR)/eco_hold_setup.tcl),$(LEVEL_DIR)/eco_hold_setup.tcl $(SCRIPTS)/eco_hold.tcl)
@@ -179,7 +183,8 @@ ECO_HOLD_FILES := $(if $(wildcard $(LEVEL_DIR)/eco_hold_setup.tcl),$(LEVEL_DIR)/
 ECO_CLOCK_FILES := $(if $(wildcard $(LEVEL_DIR)/eco_clock_setup.tcl),$(LEVEL_DIR)/eco_clock_setup.tcl $(SCRIPTS)/eco_clock.tcl)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/eco.stamp
-	$(call run,6_1_shift,$(OPENROAD) $(SCRIPTS)/eco_shift.tcl)
+	$(if $(ECO_BALANCE_FILES),$(call run,6_0_balance,$(OPENROAD) $(SCRIPTS)/eco_balance.tcl))
+	$(call run,6_1_shift,$(if $(ECO_BALANCE_FILES),ECO_SHIFT_INPUT=6_0_balance )$(OPENROAD) $(SCRIPTS)/eco_shift.tcl)
 	$(if $(ECO_HOLD_FILES),$(call run,6_1_hold_ff,ECO_HOLD_CORNER=ff $(OPENROAD) $(SCRIPTS)/eco_hold.tcl))
 	$(if $(ECO_HOLD_FILES),$(call run,6_1_hold_ss,ECO_HOLD_CORNER=ss $(OPENROAD) $(SCRIPTS)/eco_hold.tcl))
 	$(if $(ECO_CLOCK_FILES),$(call run,6_1_clock,$(OPENROAD) $(SCRIPTS)/eco_clock.tcl))

@@ -42,3 +42,8 @@ set eco_full_route_args {-allow_congestion -congestion_iterations 20}
 # does not buffer against that error; sign-off times these paths one corner at a time.
 set_false_path -hold -from [get_clocks {axi_clk axi_aclk}]
 set_false_path -hold -to [get_clocks {axi_clk axi_aclk}]
+
+# Slews are repaired with a margin of 10% (the flow's 5% elsewhere): after run T40's second pass, which repaired on
+# the first pass's extraction with 5%, the final extraction had 30 pins over 0.32 ns at SS, 28 of them by 0.1 to
+# 5.2% and two by 7.8% and 16.6% (repeaters that the repair had put on long nets and timed on its estimate).
+set eco_slew_margin 10

@@ -115,8 +115,10 @@ foreach name $shift_changed {
   }
   if {![info exists free_shift_cells_electrical] || !$free_shift_cells_electrical} { $inst setDoNotTouch 1 }
 }
-# extracted slews after the ECO's own routing came up to 2.8 ps over the limit at FF (run E3), hence the margin
-repair_electrical -slew_margin 5 -cap_margin 5
+# extracted slews after the ECO's own routing came up to 2.8 ps over the limit at FF (run E3), hence the margin; a
+# level may set its own (eco_slew_margin, in percent)
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 5}]
+repair_electrical -slew_margin $slew_margin -cap_margin 5
 # A level may leave the shift pass's cells free for the electrical repair (free_shift_cells_electrical): at the top,
 # held, one of them as a load stopped it (RSZ-3006 on a net that it had to buffer). They are held from here on.
 if {[info exists free_shift_cells_electrical] && $free_shift_cells_electrical} {

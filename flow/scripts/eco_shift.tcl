@@ -2,7 +2,9 @@
 set ::env(CORNERS) ff
 source flow/scripts/load.tcl
 
-read_db $build/5_3_fill.odb
+# a level that balances its clock leaves on the extraction first (flow/scripts/eco_balance.tcl) starts from that
+set shift_input [expr {[info exists ::env(ECO_SHIFT_INPUT)] && $::env(ECO_SHIFT_INPUT) ne "" ? $::env(ECO_SHIFT_INPUT) : "5_3_fill"}]
+read_db $build/$shift_input.odb
 set ::clock_tree_built 1
 # a level may read its constraints after the parasitics, as sign-off does (CONSTRAINTS_ON_PARASITICS, see eco.tcl)
 set parasitics_first [expr {[info exists ::env(CONSTRAINTS_ON_PARASITICS)] && $::env(CONSTRAINTS_ON_PARASITICS) == 1}]
@@ -67,12 +69,34 @@ foreach item $misses {
 }
 
 set changed [open $build/6_1_shift.changed w]
+# the balance's cells come first, as changed as this pass's own
+if {$shift_input ne "5_3_fill"} {
+  foreach name [split [string trim [exec cat $build/$shift_input.changed]] "\n"] {
+    if {$name ne "" && [$block findInst $name] ne "NULL"} { puts $changed $name }
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     puts $changed $name
   }
 }
+# The nets that the route left with violations are routed again by the functional ECO, which keeps all other wiring:
+# the driver of each goes on the list. On run T40 the route left one M2 spacing violation, a repair buffer's net run
+# along the west edge of bank 1's context RAM, and both ECO passes kept it.
+set drc_nets {}
+if {[file exists $build/5_2_route_drc.rpt]} {
+  foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $build/5_2_route_drc.rpt]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      puts $changed [[$iterm getInst] getName]
+      dict set drc_nets $name 1
+    }
+  }
+}
+puts "nets with route violations routed again: [dict keys $drc_nets]"
 close $changed
 puts "changed cells: [exec wc -l < $build/6_1_shift.changed]"
 
