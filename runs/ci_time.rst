@@ -238,3 +238,17 @@ wall time of the whole ``.ci/run``; the partition's placement took 441 s):
    PASS port_place (441 s)
    PASS top_synth (128 s)
    ci: 11 passed, 0 failed
+
+A fresh clone of commit 8f9fc69, run the same way with an empty HOME while
+the top's whole sign-off ran beside it on 10 cores, passed 11 of 11 steps in
+1,251 s (the wall time of the whole ``.ci/run``; the partition's placement
+took 612 s). That is over the 20 minutes that CI is given; on an idle machine
+the same steps took 596 to 706 s in the runs above, and this run did not
+measure an idle one:
+
+.. code-block:: text
+
+   PASS port_place (612 s)
+   PASS top_synth (178 s)
+   ci took 1251 s
+   ci: 11 passed, 0 failed

@@ -830,3 +830,33 @@ without taps.
      - 2
      - 9,120
      - ``top_closure_t39.rst``
+   * - T41
+     - ``rel_top``, T35's synthesis and floorplan; placement with every column's configuration copies at their loads (commit 45cc47a)
+     - global route and repair on its parasitics (both corners)
+     - -25.0
+     - -305
+     - +8.9
+     - 0
+     - ---
+     - 8,976
+     - ``top_closure_t41.rst``
+   * - T41
+     - ``rel_top``, the same; ECO of commit 8f9fc69 (leaf balance on the extraction, clock leaves split, 10% slew margin)
+     - detailed route, fill, ECO in two passes; final database, one corner a session
+     - -33.3
+     - -992
+     - +7.3
+     - 0
+     - 0
+     - 9,146
+     - ``top_closure_t41.rst``
+   * - T42
+     - ``rel_top``, T40's filled database; ECO of commit 8f9fc69 without the slew margin (6 threads)
+     - ECO in two passes; final database, one corner a session
+     - -32.2
+     - -218
+     - +8.9
+     - 0
+     - 2
+     - 9,132
+     - ``top_closure_t41.rst``
