@@ -83,6 +83,8 @@ set_false_path -hold -from [get_clocks rx_fclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to [get_clocks rx_fclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk]
 
-# rx_rst_n is asynchronous and reaches only the reset synchronizers, so it gets a bound and no hold check
+# rx_rst_n is asynchronous. Through the synchronizers' clear pins it reaches the flops that synchronize it again and the
+# record launch's valid flop, which it clears, and no register that it does not clear, so it gets a bound and no hold
+# check.
 set_max_delay -ignore_clock_latency $period -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]

@@ -5,9 +5,9 @@ create_clock -name scan_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# in shift, scan_mode makes the clock mux pass core_clk to the MAC side and bypasses the reset synchronizers, and scan_en selects the chains
+# in shift, scan_mode makes the clock mux pass core_clk to the MAC side and bypasses the reset synchronizers
+# scan_en is left free, so that its paths to the scan flops are timed against the test clock with the other ports
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs -no_clocks]

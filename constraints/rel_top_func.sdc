@@ -8,8 +8,8 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # scan_mode is 0 in functional use, so every clock mux passes its functional clock
 set_case_analysis 0 [get_ports scan_mode]
 
-# scan_en is 0 in functional use too, so the scan muxes pass functional data and the enable's own
-# paths (to every scan flop of the four partitions) are timed in shift alone
+# scan_en is 0 in functional use too, so the scan flops take functional data, and the enable's own paths (to the
+# scan flops of the top and of the four partitions) are timed in shift
 set_case_analysis 0 [get_ports scan_en]
 
 # register port clock
@@ -88,7 +88,10 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # asynchronous resets
-# Resets are asserted at any time and released through synchronizers, so their paths get a bound of one core period and no hold check.
+# Resets are asserted at any time and released through synchronizers. Through the synchronizers' clear pins they reach
+# the registers that they clear, the registers that synchronize them again and the ports that they close at once
+# (te_send_ready, te_retx_valid and the register port's ready and valid outputs), and no register that they do not
+# clear, so their paths get a bound of one core period and no hold check.
 set resets [get_ports {core_rst_n axi_rst_n rx_rst_n*}]
 set_max_delay 909 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

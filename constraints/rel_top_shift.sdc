@@ -5,9 +5,10 @@ create_clock -name scan_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Shift holds scan_mode and scan_en at 1, so every register shifts on scan_clk and the reset synchronizers are bypassed.
+# Shift holds scan_mode at 1, so every register is clocked by scan_clk and the reset synchronizers are bypassed.
+# scan_en is left free, so that its paths to the scan flops of the top and of every partition are timed against the
+# test clock like those of any other port.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The register file's clock gate is held open by scan_mode, and with its test enable constant OpenSTA passes no edge
 # through it, so the test clock is generated again on its output, without the tree's latency up to the gate.

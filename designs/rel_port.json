@@ -12,6 +12,7 @@
     "rtl/rel_pulse_cross.sv",
     "rtl/rel_record_builder.sv",
     "rtl/rel_record_out.sv",
+    "rtl/rel_reset_edge.sv",
     "rtl/rel_reset_sync.sv",
     "rtl/rel_sync.sv"
   ],

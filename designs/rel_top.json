@@ -24,6 +24,7 @@
     "rtl/rel_record_out.sv",
     "rtl/rel_regfile.sv",
     "rtl/rel_request_xbar.sv",
+    "rtl/rel_reset_edge.sv",
     "rtl/rel_reset_sync.sv",
     "rtl/rel_return_xbar.sv",
     "rtl/rel_retx_arbiter.sv",

@@ -180,6 +180,34 @@ module rel_event_check
         else $error("rel_event_check: grant without a request");
     end
   end
+
+  // the pop loads head, so it may change only in the time step of a clk edge;
+  // each edge judges the last change before it, and a change in the edge's
+  // own time step counts as one at the edge
+  realtime pop_edge_time;
+  realtime pop_change_time;
+  logic    pop_known;
+  logic    pop_change_known;
+
+  initial begin
+    pop_edge_time = -1.0;
+    pop_change_time = -1.0;
+    pop_known = 1'b0;
+    pop_change_known = 1'b0;
+  end
+
+  always @(posedge fifo_pop or negedge fifo_pop) begin
+    pop_change_time <= $realtime;
+    pop_change_known <= pop_known && !$isunknown(fifo_pop);
+    pop_known <= !$isunknown(fifo_pop);
+  end
+
+  always @(posedge clk) begin
+    if (pop_edge_time >= 0.0 && pop_change_known && pop_change_time > pop_edge_time
+        && pop_change_time != $realtime)
+      $error("rel_event_check: fifo_pop changed between clk edges, at %0t", pop_change_time);
+    pop_edge_time <= $realtime;
+  end
 `endif
 
 endmodule

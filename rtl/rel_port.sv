@@ -75,8 +75,17 @@ module rel_port
   );
 
   // resets
+  // Each synchronizer asserts at once and releases at its clock's edge. Its
+  // immediate output reaches only registers that it clears or that synchronize
+  // it: the record launch's valid flop, which must fall at the first rx_fclk
+  // edge after the assertion, and the core half's open flag. Every other user,
+  // both FIFO halves and the logic that loads the event check's head and the
+  // launch word, takes a copy that asserts at its own clock's edge, so that a
+  // reset never splits a register that it does not clear.
   logic mac_reset_in_n;
   logic mac_rst_n;
+  logic mac_rst_edge_n;
+  logic rx_rst_core_async_n;
   logic rx_rst_core_n;
   logic fifo_core_rst_n;
 
@@ -89,23 +98,46 @@ module rel_port
     .rst_out_n (mac_rst_n)
   );
 
+  rel_reset_edge u_mac_reset_edge (
+    .clk       (rx_clk),
+    .rst_in_n  (mac_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (mac_rst_edge_n)
+  );
+
   rel_reset_sync u_rx_reset_core (
     .clk       (core_clk),
     .rst_in_n  (rx_rst_n),
     .scan_mode (scan_mode),
+    .rst_out_n (rx_rst_core_async_n)
+  );
+
+  rel_reset_edge u_rx_reset_core_edge (
+    .clk       (core_clk),
+    .rst_in_n  (rx_rst_core_async_n),
+    .scan_mode (scan_mode),
     .rst_out_n (rx_rst_core_n)
   );
 
+  // core_rst_n comes from the top's pipeline register, so it already changes at core_clk edges
   assign fifo_core_rst_n = core_rst_n && rx_rst_core_n;
 
   // fifo open flags, each half opened by the other half's reset
+  logic mac_half_rst_n;
   logic core_open;
   logic mac_open;
   logic core_half_open;
 
+  // The core half closes as soon as the MAC side enters reset, also with
+  // rx_fclk stopped, and opens only after the MAC half's pointers, which
+  // follow the edge copy, have been cleared and released. With rx_fclk
+  // stopped through a reset, those pointers are cleared only at the second
+  // edge after it runs again.
+  assign mac_half_rst_n = mac_rst_n && mac_rst_edge_n;
+
   rel_sync u_core_open (
     .clk (core_clk),
-    .d   (mac_rst_n),
+    .d   (mac_half_rst_n),
     .q   (core_open)
   );
 
@@ -138,7 +170,7 @@ module rel_port
   );
 
   // a word captured while the mac side is in reset is never written
-  assign event_valid = captured[EV_VALID] && mac_rst_n;
+  assign event_valid = captured[EV_VALID] && mac_rst_edge_n;
   assign event_drop = event_valid && mac_open && event_full;
 
   // event fifo
@@ -151,7 +183,7 @@ module rel_port
     .DEPTH (EVENT_FIFO_DEPTH)
   ) u_event_fifo (
     .wr_clk   (rx_clk),
-    .wr_rst_n (mac_rst_n),
+    .wr_rst_n (mac_rst_edge_n),
     .wr_open  (mac_open),
     .wr_valid (event_valid),
     .wr_data  (captured[EVENT_BITS-2:0]),
@@ -166,7 +198,7 @@ module rel_port
 
   rel_pulse_cross u_fifo_drop (
     .src_clk   (rx_clk),
-    .src_rst_n (mac_rst_n),
+    .src_rst_n (mac_rst_edge_n),
     .src_pulse (event_drop),
     .dst_clk   (core_clk),
     .dst_rst_n (fifo_core_rst_n),
@@ -256,7 +288,7 @@ module rel_port
     .wr_data  (record_data),
     .wr_full  (record_full),
     .rd_clk   (rx_clk),
-    .rd_rst_n (mac_rst_n),
+    .rd_rst_n (mac_rst_edge_n),
     .rd_open  (mac_open),
     .rd_pop   (launch_pop),
     .rd_data  (launch_data),

@@ -215,6 +215,33 @@ module rel_record_builder
         else $error("rel_record_builder: new event outside the window");
     end
   end
+
+  // the drop count samples both flags, so they may change only in the time
+  // step of a clk edge; each edge judges the last change before it
+  realtime drop_edge_time;
+  realtime drop_change_time;
+  logic    drop_known;
+  logic    drop_change_known;
+
+  initial begin
+    drop_edge_time = -1.0;
+    drop_change_time = -1.0;
+    drop_known = 1'b0;
+    drop_change_known = 1'b0;
+  end
+
+  always @(posedge record_full or negedge record_full or posedge record_open or negedge record_open) begin
+    drop_change_time <= $realtime;
+    drop_change_known <= drop_known && !$isunknown({record_full, record_open});
+    drop_known <= !$isunknown({record_full, record_open});
+  end
+
+  always @(posedge clk) begin
+    if (drop_edge_time >= 0.0 && drop_change_known && drop_change_time > drop_edge_time
+        && drop_change_time != $realtime)
+      $error("rel_record_builder: record_full or record_open changed between clk edges, at %0t", drop_change_time);
+    drop_edge_time <= $realtime;
+  end
 `endif
 
 endmodule

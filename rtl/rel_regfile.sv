@@ -151,7 +151,9 @@ module rel_regfile
     status[8 +: PORTS] = fifo_open;
   end
 
-  assign read = axi_arvalid && axi_arready;
+  // the handshake as the registers see it: axi_arready's reset term asserts at
+  // once, and would load part of read_address and not the rest
+  assign read = axi_arvalid && open && !read_pending && !read_response;
 
   // The read address is registered before the select: from the pins, the select over the counters along the
   // strip missed by 182.7 ps at SS (run T32), so a read's data follows two cycles after its address.
@@ -221,7 +223,8 @@ module rel_regfile
     end
   end
 
-  // the synchronizer output also closes the port at once, ahead of the next edge.
+  // the synchronizer output also closes the port at once, ahead of the next
+  // edge; it reaches no register here.
   assign axi_awready = write_ready && rst_n;
   assign axi_wready = write_ready && rst_n;
   assign axi_bvalid = write_response && rst_n;
@@ -251,5 +254,41 @@ module rel_regfile
       cfg_tick[n] <= tick_core;
     end
   end
+
+`ifndef SYNTHESIS
+  // read loads read_address, so between axi_clk edges it may change only with
+  // axi_arvalid. Each edge judges the last change of read before it, which
+  // must be in the time step of an edge or of the last change of axi_arvalid.
+  realtime read_edge_time;
+  realtime read_change_time;
+  realtime arvalid_change_time;
+  logic    read_known;
+  logic    read_change_known;
+
+  initial begin
+    read_edge_time = -1.0;
+    read_change_time = -1.0;
+    arvalid_change_time = -1.0;
+    read_known = 1'b0;
+    read_change_known = 1'b0;
+  end
+
+  always @(posedge read or negedge read) begin
+    read_change_time <= $realtime;
+    read_change_known <= read_known && !$isunknown(read);
+    read_known <= !$isunknown(read);
+  end
+
+  always @(posedge axi_arvalid or negedge axi_arvalid) begin
+    arvalid_change_time <= $realtime;
+  end
+
+  always @(posedge axi_clk) begin
+    if (read_edge_time >= 0.0 && read_change_known && read_change_time > read_edge_time
+        && read_change_time != $realtime && read_change_time != arvalid_change_time)
+      $error("rel_regfile: read changed between axi_clk edges without axi_arvalid, at %0t", read_change_time);
+    read_edge_time <= $realtime;
+  end
+`endif
 
 endmodule

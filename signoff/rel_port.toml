@@ -70,6 +70,14 @@ names = ["tx_record[1]", "tx_record[2]", "tx_record[3]"]
 reason = "reserved record bits, 0 by the interface specification"
 
 # crossings between rx_fclk and core_clk
+# The chain's last flop follows the placement, so this entry names the flop of the current layout. It comes ahead of
+# the synchroniser entry, which takes that flop's other crossings.
+[[crossing]]
+scheme = "other"
+from = ["u_record_fifo.rd_binary[3]"]
+to = ["scan_out"]
+reason = "the last flop of the MAC-side chain drives scan_out, which the top reads only in shift, when both sides run on the test clock"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_event_fifo.rd_binary[4]", "u_event_fifo.rd_gray", "u_event_fifo.u_wr_gray_sync.d", "u_fifo_drop.src_count[2]",
@@ -88,13 +96,13 @@ from = ["u_record_fifo.memory"]
 to = ["tx_record"]
 reason = "record words are read on rx_fclk only where the synchronised write pointer shows them written"
 
+# resets
 [[crossing]]
 scheme = "other"
-from = ["u_record_fifo.rd_binary[0]"]
-to = ["scan_out"]
-reason = "the last flop of the MAC-side chain drives scan_out, which the top reads only in shift, when both sides run on the test clock"
+modes = ["shift"]
+from = ["core_rst_n", "rx_rst_n"]
+reason = "scan_mode bypasses the reset synchronizers, so in shift both reset pins reach the registers that they clear directly, and with scan_en free of case analysis their functional inputs too; the tester drives the pins on the test clock"
 
-# resets
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
@@ -115,5 +123,5 @@ reason = "the core half of the record and event FIFOs opens the MAC half only th
 
 [[crossing]]
 scheme = "reset"
-from = ["u_mac_reset.stage2", "u_rx_reset_core.stage2"]
-reason = "each side's synchronised reset opens the other FIFO half through a two-flop synchroniser"
+from = ["u_mac_reset.stage2", "u_mac_reset_edge.stage", "u_rx_reset_core_edge.stage"]
+reason = "each side's synchronised reset, and on the MAC side its edge copy, opens the other FIFO half through a two-flop synchroniser"

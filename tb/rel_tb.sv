@@ -1072,6 +1072,15 @@ module rel_tb;
 
   initial begin
     wait (settings_ready);
+    if (test_name == "reset_between_edges") begin
+      test_known = 1'b1;
+      reset_between_edges();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
     if (test_name == "reset_stopped") begin
       test_known = 1'b1;
       reset_stopped();
@@ -2716,9 +2725,127 @@ module rel_tb;
     scan_clocks();
   endtask
 
+  // resets between edges
+
+  localparam real EDGE_GUARD = 0.02;
+
+  // true within EDGE_GUARD of a rising edge of core_clk or of rx_fclkN (of every running one for port -1)
+  function automatic bit near_edge(int port);
+    realtime since;
+    since = $realtime - core_edge_time;
+    if (since < EDGE_GUARD || since > core_period - EDGE_GUARD) return 1'b1;
+    for (int p = 0; p < 4; p++)
+      if ((port < 0 || p == port) && rx_run[p]) begin
+        since = $realtime - tx_rise_time[p];
+        if (since < EDGE_GUARD || since > rx_period[p] - EDGE_GUARD) return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  task automatic between_edges(input int port, input real span);
+    #($urandom_range(0, int'(span * 1000.0)) / 1000.0);
+    while (near_edge(port)) #(0.007);
+  endtask
+
+  // Port p's events go to connections of bank p, which the other ports load as well, so that its event
+  // FIFO holds several while the check waits for grants, and its records leave meanwhile. The reset falls
+  // and rises between edges.
+  task automatic rx_reset_between_edges(input int port);
+    int conn;
+    longint sent_by;
+    realtime assert_time;
+    realtime release_time;
+    for (int p = 0; p < 4; p++) if (p != port) send_in_order(p, 384 + 16 * p + port, 24, 1);
+    for (int j = 0; j < 24; j++) begin
+      conn = 256 + 4 * j + port;
+      mac_push(port, data_word(conn, next_psn[conn], 1'b1), EV_UNCERTAIN);
+    end
+    sent_by = mac_sent[port] + 8 + $urandom_range(0, 8);
+    while (mac_sent[port] < sent_by) cycles(1);
+    between_edges(port, rx_period[port]);
+    rx_rst_n[port] = 1'b0;
+    assert_time = $realtime;
+    tx_align_judge[port] = 1'b0;
+    fork
+      begin
+        rx_cycles(port, 3);
+        tx_closed[port] = 1'b1;
+      end
+      hold_reset(16, 8, 4'(1 << port));
+    join
+    between_edges(port, rx_period[port]);
+    rx_rst_n[port] = 1'b1;
+    release_time = $realtime;
+    tx_closed[port] = 1'b0;
+    rx_cycles(port, 2);
+    tx_align_judge[port] = 1'b1;
+    drain(300);
+    resolve_uncertain(port, 24, assert_time + 2 * rx_period[port], release_time,
+                      release_time + 60 * rx_period[port], 1'b0);
+  endtask
+
+  // core_rst_n while every port has events and records under way
+  task automatic core_reset_between_edges();
+    longint sent_by;
+    for (int p = 0; p < 4; p++) send_in_order(p, 448 + p, 40, 1);
+    sent_by = mac_sent[0] + 16 + $urandom_range(0, 8);
+    while (mac_sent[0] < sent_by) cycles(1);
+    between_edges(-1, core_period);
+    core_reset_assert();
+    core_reset_release(16, 8);
+    after_core_release(1'b0);
+    drain();
+    check_counters();
+  endtask
+
+  // axi_rst_n after a read address is offered and before the edge that would take it
+  task automatic axi_reset_between_edges();
+    axi_edge();
+    #(CORE_DRIVE);
+    axi_arvalid = 1'b1;
+    axi_araddr = ADDR_REORDER;
+    axi_rready = 1'b1;
+    between_edges(-1, 2.0 * core_period - CORE_DRIVE - 0.2);
+    axi_rst_n = 1'b0;
+    axi_edge();
+    #(CORE_DRIVE);
+    axi_arvalid = 1'b0;
+    axi_araddr = $urandom;
+    cycles(2);
+    axi_closed = 1'b1;
+    hold_reset(16, 0, 4'h0);
+    between_edges(-1, core_period);
+    axi_rst_n = 1'b1;
+    model.reset_config();
+    repeat (4) axi_edge();
+    #(CORE_DRIVE);
+    axi_closed = 1'b0;
+    repeat (2) begin
+      axi_edge();
+      if (snap_rvalid) fail("read response after axi_rst_n cut off its read address");
+    end
+    read_check(ADDR_REORDER, 32'd8, "(after axi_rst_n during a read address)");
+    write_config(ADDR_TICK, 32'd32);
+    write_config(ADDR_RTO, 32'h0004_0100);
+  endtask
+
+  task automatic reset_between_edges();
+    fresh_start(1'b0);
+    write_config(ADDR_TICK, 32'd32);
+    write_config(ADDR_RTO, 32'h0004_0100);
+    for (int trial = 0; trial < 8; trial++)
+      for (int port = 0; port < 4; port++) rx_reset_between_edges(port);
+    check_counters();
+    for (int trial = 0; trial < 4; trial++) core_reset_between_edges();
+    for (int trial = 0; trial < 4; trial++) axi_reset_between_edges();
+    drain();
+    check_counters();
+  endtask
+
   task automatic test_resets();
     reset_rx_alone();
     reset_axi_alone();
+    reset_between_edges();
     reset_stopped();
   endtask
 

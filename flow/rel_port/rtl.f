@@ -2,6 +2,7 @@ rtl/rel_pkg.sv
 rtl/rel_clock_mux.sv
 rtl/rel_clock_buffer.sv
 rtl/rel_reset_sync.sv
+rtl/rel_reset_edge.sv
 rtl/rel_sync.sv
 rtl/rel_async_fifo.sv
 rtl/rel_pulse_cross.sv

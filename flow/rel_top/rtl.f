@@ -3,6 +3,7 @@ rtl/rel_clock_buffer.sv
 rtl/rel_clock_mux.sv
 rtl/rel_clock_div.sv
 rtl/rel_reset_sync.sv
+rtl/rel_reset_edge.sv
 rtl/rel_sync.sv
 rtl/rel_pulse_cross.sv
 rtl/rel_frame.sv

@@ -60,7 +60,7 @@ hierarchy -check -top $design
 
 # synchronizer registers keep their written names, one cell per bit
 yosys proc
-set wrappers {rel_sync* rel_reset_sync*}
+set wrappers {rel_sync* rel_reset_sync* rel_reset_edge*}
 foreach module $wrappers {
   opt_dff $module
   simplemap "$module/t:\$*dff*"

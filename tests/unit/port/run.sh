@@ -15,6 +15,7 @@ trap 'rm -rf "$work"' EXIT
 iverilog -g2012 -gsupported-assertions -o "$work/sim" -s tb_rel_port \
   "$rtl/rel_pkg.sv" \
   "$rtl/rel_sync.sv" \
+  "$rtl/rel_reset_edge.sv" \
   "$rtl/rel_reset_sync.sv" \
   "$rtl/rel_clock_mux.sv" \
   "$rtl/rel_clock_buffer.sv" \
