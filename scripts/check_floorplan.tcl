@@ -267,6 +267,21 @@ if {[info exists ::env(UTIL_WINDOW)]} {
 }
 
 # scan chains: one clock net per chain, no synchronizer at a chain's end
+# the net at the root of a clock net's tree, through the buffers and inverters that the tree stage inserted
+proc clock_root {net} {
+  for {set guard 0} {$guard < 64} {incr guard} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return [$net getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$net getName] }
+    set net [$input getNet]
+  }
+  error "clock net [$net getName]: no root within 64 stages"
+}
+
 if {[info exists ::env(CHAINS)]} {
   set chains 0
   set mixed {}
@@ -302,7 +317,7 @@ if {[info exists ::env(CHAINS)]} {
         set flop [$iterm getInst]
         incr on_chain
         set clock_net [[$flop findITerm CLK] getNet]
-        if {$clock_net ne "NULL"} { lappend clocks [$clock_net getName] }
+        if {$clock_net ne "NULL"} { lappend clocks [clock_root $clock_net] }
         set last [$flop getName]
         set next [[$flop findITerm QN] getNet]
       }
@@ -315,7 +330,7 @@ if {[info exists ::env(CHAINS)]} {
   }
   verdict scan_chains [expr {$chains == $::env(CHAINS)}] "$chains chains stitched, $on_chain flops on them (planned $::env(CHAINS))"
   verdict scan_domains [expr {[llength $mixed] == 0}] \
-    [expr {[llength $mixed] ? [join [lrange $mixed 0 3] {; }] : "one clock net per chain"}]
+    [expr {[llength $mixed] ? [join [lrange $mixed 0 3] {; }] : "one clock root per chain"}]
   verdict scan_ends [expr {[llength $bad_end] == 0}] "chains ending on a synchronizer's first stage: [llength $bad_end]"
 }
 

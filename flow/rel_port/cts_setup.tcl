@@ -81,6 +81,11 @@ set rx_x [ord::dbu_to_microns [$rx_pin xMin]]
 insert_buffer -net rx_fclk -buffer_cell BUFx6f_ASAP7_75t_L -location [list $rx_x $core_bottom] \
   -buffer_name rx_clock_input -net_name rx_clock_input_net
 
+# The mux goes beside the pin, where the capture root and the forks will stand. Global placement sees only its select
+# nets, which put it 27 um up in the core once the reset edge copies joined scan_mode (166 ps of capture insertion at SS
+# against the limit of 150).
+$mux setLocation [ord::microns_to_dbu [expr {$rx_x - 1.5}]] [ord::microns_to_dbu $row_y2]
+
 # The mux drives only the capture root and two forks for the rest, because its AO22x2 output is weak and every fF on
 # it delays the capture flops. The tool builds a tree under each fork, for the west and the east half of the other
 # MAC-side flops. Two trees of about 600 flops need one level less than one of 1,200, which keeps their mean arrival,

@@ -127,7 +127,9 @@ if {[info exists free_shift_cells_electrical] && $free_shift_cells_electrical} {
     if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
   }
 }
-repair_timing -setup -repair_tns 100
+# a level may repair setup with a margin (eco_setup_margin, in ps)
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold repair may buffer ahead of the shift pass's cells: at the top, held, they left the resizer a driver with no
 # loads that it could move (RSZ-3009), so a level can free them for this step. It adds cells only.
 if {[info exists free_shift_cells] && $free_shift_cells} {
