@@ -187,7 +187,8 @@ clear carries no event. The MAC has no back-pressure.
 An event with bad parity, an illegal type, a path at or above ``PATHS``, or a
 non-zero field that must be 0, is a bad event. It is dropped and counted in
 ``BAD_EVENT``. An event that finds the port's event FIFO full is dropped and
-counted in ``FIFO_DROP``. Neither produces any other effect.
+counted in ``FIFO_DROP`` alone, whether it is bad or not. Neither produces
+any other effect.
 
 Events of one port take effect in the order in which they arrived. Events of
 different ports on one connection take effect in an order that the block
@@ -196,23 +197,26 @@ chooses, and each takes effect exactly once.
 Event buffering
 ~~~~~~~~~~~~~~~
 
-Each port holds up to 19 events between its MAC pins and its bank: 16 in its
-event FIFO and 3 in its check and request registers. A bank takes one packet
+Each port holds up to 20 events between its MAC pins and its bank: 16 in its
+event FIFO, 3 in its FIFO output, check and request registers, and 1 in its
+request slot beside the bank. A bank takes one packet
 event every two core cycles and shares these read slots among the ports whose
 next event is for it, so that each of ``k`` waiting ports is granted at least
 one slot in ``k``, and one in ``2k`` while an arm or an expiry of the bank
 also waits. A port that sends at the MAC's full rate (one event every 3.2 ns)
 to a bank that other ports also use can therefore build a backlog, and an
-event that arrives while the port holds 19 events is dropped and counted in
+event that arrives while the port holds 20 events is dropped and counted in
 ``FIFO_DROP``.
 
-The table gives the longest burst of one port that is never dropped. A burst
-starts with the port's FIFO empty and lasts while the port sends at the full
-rate to banks to which ``k`` ports, itself included, send events (packet or
-ACK) at the full rate at the same time. A longer burst can lose events, and
-which ones depends on the phase of the clocks.
+The table gives bursts of one port that are never dropped. A burst starts
+with the port's FIFO empty and lasts while the port sends at the full rate
+to banks to which ``k`` ports, itself included, send events (packet or ACK)
+at the full rate at the same time. The figures were derived for a port that
+holds 19 events, so they are lower bounds on the longest such burst. A
+longer burst can lose events, and which ones depends on the phase of the
+clocks.
 
-.. list-table:: longest burst without a drop, events per port
+.. list-table:: burst without a drop, events per port
    :header-rows: 1
 
    * - ports on the bank (``k``)
@@ -269,7 +273,8 @@ The event's port builds records from the state after the event.
   connection: on a hit it stores ``E`` and adds 1 to the count; on a miss the
   entry's old contents, if valid, are sent as ``ACK(old conn, old E)``, and the
   entry is loaded with the event's connection, ``E`` and a count of 1. When the
-  count reaches ``COALESCE`` (0 acts as 1), or the event has ``ack_request``
+  count reaches or passes ``COALESCE`` (0 acts as 1), or the event has
+  ``ack_request``
   set, the entry is sent as ``ACK(c, E)`` and invalidated.
 * A duplicate sends ``ACK(c, E)`` at once, and leaves the coalescing table as
   it was.
@@ -279,8 +284,8 @@ The event's port builds records from the state after the event.
 When one event gives two records, the NACK (or the displaced ACK) goes first.
 Records of one port leave in the order in which they were built. A record
 that finds the port's record FIFO full is dropped and counted in
-``RECORD_DROP``. Every record sent is counted in ``NACK_SENT`` or ``ACK_SENT``
-when it is built.
+``RECORD_DROP``. ``NACK_SENT`` and ``ACK_SENT`` count every record built,
+those dropped at a full record FIFO included.
 
 MAC transmit
 ------------
@@ -349,7 +354,8 @@ A transfer takes place on a rising edge of ``core_clk`` with valid and ready
 both high. ``te_send_ready`` may depend on the pending send path state only,
 never on ``te_send_valid`` or ``te_send_data`` in the same cycle.
 ``te_retx_valid`` stays high, with ``te_retx_data`` unchanged, until the
-transfer.
+transfer. ``te_send_ready`` can stay low while a retransmit request waits on
+``te_retx``.
 
 .. list-table:: ``te_send_data`` word
    :header-rows: 1
@@ -396,10 +402,15 @@ to resend a PSN that it never sent.
   full event FIFO, for example), and only the peer's new ACK for the
   duplicate then clears the record.
 * It opens a connection number again only at or ahead of the next PSN of the
-  number's previous use, and it ignores retransmit requests and records for
-  PSNs behind its own oldest unacknowledged PSN. A request that waits on
-  ``te_retx`` while the connection is opened again still names a PSN of the
-  previous use.
+  number's previous use. It ignores retransmit requests for PSNs behind the
+  PSN with which it last opened the connection, and records for PSNs behind
+  its own oldest unacknowledged PSN. A request that waits on ``te_retx``
+  while the connection is opened again still names a PSN of the previous
+  use.
+* It takes retransmit requests without waiting for ``te_send_ready``. A bank
+  whose request waits serves no further expiry, so its expiry queue fills
+  and ``now`` stops, and an arm that can only use a slot waiting in that
+  queue then fills the bank's arm queue and holds every send.
 
 Retransmit records
 ~~~~~~~~~~~~~~~~~~
@@ -434,25 +445,33 @@ record (cases 2 and 5) counts the record's own slot as free, unless that
 slot waits in the expiry queue, so the record stays where it is when no
 other slot in its range is free. A record is never placed in a slot before
 its deadline. When no slot in the range is free, the arm waits in its bank's
-arm queue until one is.
+arm queue until one is. The time from an arm's transfer to its placement is
+not bounded, even while its range has a free slot: the arm waits behind
+every earlier arm of its bank, also one whose range has none, and is
+granted at least one read slot in eight once it is at the head of the
+queue.
 
 When ``now`` moves past a slot that holds a record, the slot joins the bank's
-expiry queue, unless it already waits there. An arm that moves the record,
-or an open that ends it, cancels the waiting expiry and frees the slot.
-Otherwise the expiry acts when it is served, provided that the connection's
-record is still live in that slot:
+expiry queue, unless it already waits there. ``now`` does not advance while
+the bank's expiry queue is full, and the ticks that fall meanwhile are lost.
+An arm that moves the record, or an open that ends it, cancels the waiting
+expiry and frees the slot. Otherwise the expiry acts when it is served,
+provided that the connection's record is still live in that slot:
 
 * an empty mask frees the slot and ends the record;
 * when bit 0 (the base PSN) is live, the bank requests a retransmit of ``b``
   on ``te_retx``, adds 1 to the retry count (saturating at 7) and restarts the
   record at ``now + RESTART``;
 * otherwise the record is re-based to its lowest live PSN and restarted at
-  ``now + RESTART`` with no retransmit and no retry counted.
+  ``now + RESTART`` with no retransmit and no retry counted, and the retry
+  count is kept.
 
 A restart searches from ``now + RESTART`` to ``now - 1``, and counts the
 expiring record's own slot as free, so the record stays where it is when no
 other slot is free. The greatest delay in ticks between a record's deadline
-and its expiry being served is kept in ``LATENESS_MAX`` of the bank.
+and its expiry being served is kept in ``LATENESS_MAX`` of the bank. An
+expiry served in the tick after its slot is 0 ticks late, and each lateness
+is taken modulo 256.
 
 A connection open (kind 1) sets the receive state (``E = psn``, ``W = 0``),
 ends any live record of the connection and frees its slot, and clears the
@@ -496,7 +515,8 @@ update is lost. In particular:
 * an expiry sees every ACK and arm granted before it, and an arm or ACK
   granted after an expiry sees the moved record;
 * an open granted after a packet event discards that event's effect on the
-  receive state, and a packet event granted after an open sees the new state.
+  receive state, and a packet event granted after an open sees the new state;
+* send events of one connection take effect in the order of their transfers.
 
 Which of two requests from different sources (ports, the send path, the
 wheel) is granted first is free, except that a waiting arm or expiry is
@@ -506,8 +526,9 @@ Register port
 -------------
 
 The register port is AXI4-Lite on ``axi_aclk`` with 16-bit byte addresses
-and 32-bit data. ``axi_awready`` and ``axi_wready`` rise together, for one
-cycle, when both a write address and write data are valid; the response
+and 32-bit data. The low two address bits are ignored. ``axi_awready`` and
+``axi_wready`` rise together, for one cycle, in the cycle after the first
+cycle in which both a write address and write data are valid. The response
 follows on the next cycle and is held until ``axi_bready``. A read address is
 taken when no read is in progress, that is neither in the cycle after another
 read address was taken nor while a read response waits. The register port
@@ -602,7 +623,8 @@ address, and the value before a write taken in any later cycle.
      - ``RETX_SENT``
      - RO
      - 0
-     - bank B: retransmit requests sent
+     - bank B: retransmit requests, counted when the bank passes the request
+       to the ``te_retx`` output register
    * - 0x0210 + 0x20 B
      - ``LATENESS_MAX``
      - RO
@@ -618,14 +640,18 @@ Counters are 16 bits wide in bits [15:0], wrap at 2^16, count in the core
 clock domain and are cleared by ``core_rst_n`` alone. Configuration registers
 are cleared by ``axi_rst_n`` alone. A register write takes effect in the core
 within four core cycles of the write response; traffic that meets a change
-sees either value.
+sees either value. ``STATUS`` bit 8+N reads 0 in every read that samples it
+from the fourth ``core_clk`` edge after the assertion of ``rx_rst_nN`` or
+``core_rst_n`` on, one edge later when the assertion falls within a flop's
+setup window.
 
 Resets
 ------
 
 Every reset is active low and asserted asynchronously. The minimum lengths
-below count rising edges while the reset is low; a clock that is stopped
-counts from when it runs again.
+below count rising edges while the reset is low. ``rx_fclkN`` edges count
+only for a clock that runs. A port whose clock is stopped at the release
+keeps its FIFOs closed and opens once its clock runs.
 
 .. list-table::
    :header-rows: 1
@@ -639,8 +665,10 @@ counts from when it runs again.
      - banks, send path, every partition's core side and both halves of
        every event and record FIFO, counters, path tables
      - ``te_send_ready`` low and ``te_retx_valid`` low from assertion until
-       the RAM clear ends, 256 core cycles after the release reaches the
-       banks; every event FIFO closed until both of its halves are out of
+       the RAM clear ends: ``te_send_ready`` rises, and ``STATUS`` bit 0
+       reads 1, from the 262nd ``core_clk`` edge after the release at the
+       pin (263rd when the release falls within the synchronizer's setup
+       window); every event FIFO closed until both of its halves are out of
        reset; ``tx_recordN`` valid low
    * - ``axi_rst_n``
      - 16 ``core_clk`` edges (8 ``axi_aclk``)
@@ -661,7 +689,27 @@ path tables live in the core, so ``rx_rst_nN`` and ``axi_rst_n`` keep them.
 A FIFO half that leaves reset stays closed, empty to its reader and full to
 its writer, until it sees that the other half has been cleared in its own
 clock, so a port whose ``rx_fclkN`` is stopped keeps its FIFOs closed.
-Events that arrive while a FIFO is closed are dropped and not counted.
+Events that arrive while a FIFO is closed are dropped and not counted, and
+records built while a port's record FIFO is closed are lost and not
+counted.
+
+After the later of the two releases, port N writes every event that it
+captures from the edge given below, and events before then may be dropped
+without being counted. Each synchronizer adds one edge when the release
+falls within its flop's setup window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - later release
+     - first capturing ``rx_fclkN`` edge whose event is written
+   * - ``rx_rst_nN``
+     - the third ``rx_fclkN`` edge after the release, and no earlier than
+       the second ``rx_fclkN`` edge after the third ``core_clk`` edge after
+       the release
+   * - ``core_rst_n``
+     - the third ``rx_fclkN`` edge after the fourth ``core_clk`` edge after
+       the release
 
 Ports outside scan
 ------------------

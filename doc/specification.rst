@@ -126,9 +126,10 @@ Partition units, in data-flow order:
      - ``rel_path_table``
      - ``PATHS`` entries of smoothed RTT and variance, timeout look-up
    * - reset and clock
-     - ``rel_reset_sync``, ``rel_sync``, ``rel_clock_mux``
-     - MAC-side reset, FIFO handshakes, the scan clock mux ahead of the
-       ``rx_fclk`` tree, ``tx_fclk``
+     - ``rel_reset_sync``, ``rel_reset_edge``, ``rel_sync``,
+       ``rel_clock_mux``
+     - MAC-side reset and the edge copies of both resets, FIFO handshakes,
+       the scan clock mux ahead of the ``rx_fclk`` tree, ``tx_fclk``
 
 Top units:
 
@@ -271,9 +272,11 @@ each is granted at least one frame in ``k`` (every ``2k`` cycles), or one in
 every 3.2 ns, which is 3.52 core cycles, so its backlog grows whenever that
 interval is longer.
 
-A port holds 19 events: 16 in the FIFO and one each in its FIFO output,
-check and request registers. The burst limits in Nagano-REL interface, Event
-buffering, come from the reference model with two margins. The port's first
+A port holds 20 events: 16 in the FIFO, one each in its FIFO output, check
+and request registers, and one in its request slot beside the bank. The
+burst limits in Nagano-REL interface, Event buffering, come from the
+reference model for a port that holds 19 events, with two margins, so they
+are lower bounds. The port's first
 grant is taken as 21 core cycles after the launch of the burst's first event
 (capture and write in two ``rx_fclk`` cycles, the pointer synchronizer, the
 three core registers, the crossbar's request slot and a full round of four
@@ -558,8 +561,9 @@ Clocks
      - 25 / 8 ps
      - shift
 
-In ``shift``, ``scan_mode`` and ``scan_en`` are 1 by case analysis.
-``scan_mode`` selects ``core_clk`` at a clock mux ahead of every ``rx_fclk``
+In ``shift``, ``scan_mode`` is 1 by case analysis. ``scan_en`` is left
+free, so its paths to every scan flop's enable are timed against the test
+clock with the 2.0 ns budget of every other port. ``scan_mode`` selects ``core_clk`` at a clock mux ahead of every ``rx_fclk``
 tree, holds the ``axi_clk`` gate open through its test enable, and bypasses
 the reset synchronizers. ``axi_clk`` is synchronous to ``core_clk``, so the
 register file's paths into and out of the core are timed as ordinary paths.
@@ -781,6 +785,19 @@ gate's latch). The reset
 synchronizers assert asynchronously and release after two edges of their
 clock; every other register has a synchronous reset, because the ASAP7 scan
 flops have no asynchronous reset.
+
+An asynchronous assertion must not reach the D input or load enable of a
+register that the reset does not clear, since a fall between two edges
+would split that register. Inside a partition each synchronizer's output is
+therefore copied by one more flop, which asserts and releases at its
+clock's edge, one edge after the synchronizer. The FIFO halves, the event
+valid gate and the count of dropped events take the copy. The immediate
+output reaches only the record launch's valid flop, which it clears so that
+bit 39 falls at the first ``rx_fclk`` edge after the assertion, and the core
+half's open-flag synchronizer, together with the copy, so that the core
+half closes at once and opens only after the MAC half's pointers have been
+cleared. The register file's read handshake leaves out its reset term for
+the same reason.
 
 Each FIFO half is opened by a flag from the other side: the other half's
 synchronized reset, passed through a two-flop synchronizer. A half leaving
