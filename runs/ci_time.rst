@@ -252,3 +252,16 @@ measure an idle one:
    PASS top_synth (178 s)
    ci took 1251 s
    ci: 11 passed, 0 failed
+
+A fresh clone of commit 23715dc (the reset edge copies), run the same way
+with an empty HOME while the partition's whole sign-off (4 jobs) and the
+top's detailed route (8 threads) ran beside it, at a load average of about
+28 on 15 cores, passed 11 of 11 steps in 1,704 s. That is over the 20
+minutes that CI is given; no idle run was measured on that commit:
+
+.. code-block:: text
+
+   PASS port_place (807 s)
+   PASS top_synth (313 s)
+   ci took 1704 s
+   ci: 11 passed, 0 failed

@@ -4,20 +4,20 @@ rel_port,bench_mac_event_rate,0.284
 rel_port,bench_port_event_rate,0.5
 rel_port,bench_workload_end_ns,3894.6
 rel_port,bench_workload_start_ns,346.8
-rel_port,cell_area_um2,4119.7
+rel_port,cell_area_um2,4112.06
 rel_port,core_area_um2,6949.88
 rel_port,die_area_um2,7352.52
 rel_port,excepted_endpoints,2904
-rel_port,exceptions,11
-rel_port,hold_slack_ns,0.0028
+rel_port,exceptions,10
+rel_port,hold_slack_ns,0.002134
 rel_port,max_delays_ns,0.909
 rel_port,multicycles,-1
 rel_port,period_ns,0.909
-rel_port,power_mw,10.7897
-rel_port,setup_slack_ns,0.000867
-rel_port,synth_cells,24866
-rel_port,timed_endpoints,28485
-rel_port,wire_length_um,169016
+rel_port,power_mw,10.7552
+rel_port,setup_slack_ns,0.003774
+rel_port,synth_cells,24828
+rel_port,timed_endpoints,34130
+rel_port,wire_length_um,168280
 rel_top,bench_bank_cancel_rate,1
 rel_top,bench_mac_event_rate,0.284
 rel_top,bench_port_event_rate,0.5
