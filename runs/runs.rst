@@ -860,3 +860,43 @@ without taps.
      - 2
      - 9,132
      - ``top_closure_t41.rst``
+   * - E9
+     - ``rel_port``, RTL with the reset edge copies (commit 134e18f), scan_en free in shift, 8 threads
+     - final database, one corner a session; capture insertion 166.1 ps at SS, hold WNS on ``rx_fclk``
+     - +8.2
+     - 0
+     - -0.9
+     - 0
+     - 0
+     - ---
+     - ``reset_edges.rst``
+   * - E10
+     - ``rel_port``, the same with the rx_fclk mux placed at its pin (commit d7c28e3), from the clock tree
+     - final database, one corner a session
+     - +4.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - ---
+     - ``reset_edges.rst``
+   * - E11
+     - ``rel_port``, E10's filled database; ECO with a 10 ps setup margin (commit d7c28e3)
+     - ECO, final database, one corner a session
+     - +8.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,137.8
+     - ``reset_edges.rst``
+   * - T43
+     - ``rel_top``, RTL with the reset edge copies (commit 134e18f), scan_en free in shift, E10's views; ``make`` from synthesis, 8 threads
+     - global route and repair on its parasitics (both corners)
+     - -28.7
+     - -281
+     - +9.1
+     - 0
+     - ---
+     - 9,034
+     - ``reset_edges.rst``

@@ -1,0 +1,285 @@
+Reset edge copies and scan_en in shift (runs E9, E10 and T43)
+=============================================================
+
+Two faults found by reading the RTL and the constraints, mended together and
+laid out once at both levels from synthesis.
+
+The asynchronous assertion
+--------------------------
+
+Every reset synchronizer clears its two flops at once and releases them on
+its clock. Its output also reached, through the FIFO flags, the D input or
+load enable of registers that it does not clear, in a clock that the
+assertion does not follow:
+
+* core side of a partition: ``u_rx_reset_core`` to the event FIFO's
+  ``rd_empty`` to the event check's ``fifo_pop``, which loads
+  ``head_valid`` and the 71 ``head`` bits;
+* MAC side: ``u_mac_reset`` (``rx_rst_n`` or the partition's
+  ``core_rst_n``) to the record FIFO's ``rd_empty`` to the launch's
+  ``fifo_pop``, which loads the 39 ``launch_data`` bits while
+  ``launch_valid`` takes the reset;
+* ``stat_record_drop``, which samples ``record_full`` and ``record_open``,
+  both of which fell at once;
+* the register file's ``read``, which took ``axi_arready`` with its reset
+  term and loads ``read_address``.
+
+A fall between two edges reaches those flops through a buffered net at
+different times, so an edge between two arrivals loads part of a word. The
+event check could then judge a word made of two events (half of them with
+good parity, sent to a bank as a packet or ACK event), and the launch could
+send a valid record made of two.
+
+The mend (``rtl/rel_reset_edge.sv``) copies each partition synchronizer's
+output into one more flop on the same clock. The copy asserts and releases
+at the clock's edges, one edge after the synchronizer, and every FIFO half,
+the event valid gate and the drop count's source take it. The immediate
+output is kept only where it clears the flop itself or is synchronized
+again: the launch's valid flop, so that bit 39 still falls at the first
+``rx_fclk`` edge after ``rx_rst_n``, and the core half's open flag, which
+now takes the immediate output together with the copy. With the copy alone
+the core half stayed open through a reset while ``rx_fclk`` was stopped;
+with the immediate output alone it could open in the same ``rx_fclk`` cycle
+as the MAC half's pointers were cleared, since those follow the copy. The
+register file's ``read`` leaves out the reset term. The constraints'
+comments that ``rx_rst_n`` reaches only the synchronizers are corrected.
+
+The copy is the one flop that samples the asynchronous assertion, so it has
+the rest of the cycle to settle before the logic behind it is sampled. It
+stays a plain flop off the scan chains, as the synchronizers do.
+
+Figures of the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe bench of the top (Verilator, outside the project) released and
+asserted the resets at 24 phases against both clocks with an event on
+port 0 in every ``rx_fclk`` cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - edges
+   * - ``core_rst_n`` asserted to the partition's ``core_rst_n``
+     - 2 ``core_clk``
+   * - ``core_rst_n`` released to ``te_send_ready``; the counters'
+       ``banks_ready``
+     - 262; 261 ``core_clk``
+   * - ``rx_rst_n0`` or ``core_rst_n`` asserted to the counters'
+       ``fifo_open[0]`` low
+     - 3 ``core_clk``
+   * - first event written after ``core_rst_n`` is released
+     - captured on the 3rd ``rx_fclk`` edge after the 4th ``core_clk`` edge,
+       in all 24 trials
+   * - first event written after ``rx_rst_n0`` is released
+     - captured on the later of the 3rd ``rx_fclk`` edge and the 2nd
+       ``rx_fclk`` edge after the 3rd ``core_clk`` edge, in all 24 trials
+
+A release or assertion inside a flop's setup window adds one edge per
+synchronizer, which a simulation without delays cannot show. The interface
+specification gives these figures (sections "Resets" and "Register port").
+
+The test
+~~~~~~~~
+
+Simulation-only checks in the event check, the launch, the record builder
+and the register file fail when ``fifo_pop``, the drop count's two flags or
+``read`` change outside the time step of their own clock's rising edge
+(``read`` may also change with ``axi_arvalid``). The bench's ``resets`` run
+adds a case that asserts and releases ``rx_rst_nN`` (32 trials),
+``core_rst_n`` (4) and ``axi_rst_n`` (4, with a read address offered) at
+random points at least 20 ps from any edge, with events waiting and records
+leaving. On the RTL before the mend, with the checks and the new case
+copied in, the ``resets`` run stops at its first error (494 ns, in the
+existing ``rx_rst_n`` case), and counted with Verilator's error limit raised
+it gives 65 errors in ``resets`` (6 event check, 40 drop flags, 15 launch,
+4 register file) and 101 in ``reset_sweep``. The mended RTL passes all
+twelve runs (15.2 s together).
+
+The checks judge only the last change before each edge, and they cannot
+tell scan mode, where a reset pin changing between edges would trip them
+legitimately. The pop is high one cycle per event, so about one
+``rx_rst_nN`` trial in five catches the event check itself.
+
+scan_en in shift
+----------------
+
+Both levels held ``scan_en`` at 1 by case analysis in shift and the top at 0
+in func, so the net from the west pin to every scan flop's enable and to
+the partitions' ``scan_en`` pins had no timing check in any mode. The shift
+constraints of both levels now leave it free, so it is timed against the
+test clock with the 2.0 ns budget of every other port, at every corner.
+With the enable free, the crossings check also follows the functional
+inputs of the scan flops in shift, where ``scan_mode`` bypasses the reset
+synchronizers. The partition's configuration lists those crossings from
+``core_rst_n`` and ``rx_rst_n`` for shift with their reason.
+
+The partition laid out again
+----------------------------
+
+``make`` from synthesis at 8 threads. The netlist has 24,828 cells and
+5,693 flops; the two edge copies are plain flops beside the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup / hold in the flow (ps)
+     - ``rx_fclk`` capture insertion SS / FF (ps)
+     - result
+   * - E9
+     - the mended RTL, scan_en free in shift
+     - +8.2 / +7.9 (``rx_fclk`` hold -0.9)
+     - 166.1 / ---
+     - the MAC report stops the build: insertion over 150 ps
+   * - E10
+     - the scan clock mux placed at the ``rx_fclk`` pin, from the tree stage
+     - +4.8 / +8.5
+     - 141.6 / 84.0
+     - sign-off's slack check fails: ``req_conn[0]`` and ``req_conn[1]``
+       -3.5 ps at SS
+   * - E11
+     - E10's filled database, ECO with a 10 ps setup margin
+     - +8.9 / +8.8
+     - 142.0 / 84.0
+     - SIGNOFF PASS
+
+E9: the mux that selects the test clock for the MAC side is placed by
+global placement, which sees only its select nets. The edge copies added
+two loads to ``scan_mode`` and the mux moved 27 um up into the core, away
+from the capture root and the forks beside the pin, so the capture flops'
+clock took 65 ps in the pin buffer and the mux at SS (42 ps before) and
+their hold missed by 0.9 ps:
+
+.. code-block:: text
+
+   19.2   21.2 ^ rx_clock_input4037/Y (BUFx6f_ASAP7_75t_L)
+   46.3   67.5 ^ u_rx_clock_mux.u_mux/Y (AO22x2_ASAP7_75t_L)
+   46.3  113.8 ^ capture_clock_root4040/Y (BUFx12_ASAP7_75t_L)
+   42.2  156.0 ^ capture_clock_east4042/Y (BUFx12_ASAP7_75t_L)
+   10.1  166.1 ^ captured[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tree stage now places the mux beside the pin (E10).
+
+E10: the flow's ECO and reports read the constraints before the
+parasitics, so the output budgets count from the mean clock arrival on the
+tree's estimate, which lay 8.3 ps later at SS than on the extraction that
+sign-off reads first. The same database, timed both ways:
+
+.. code-block:: text
+
+   constraints first:  req_conn[0] (output)  354.2  349.5   4.8 (MET)
+   parasitics first:   req_conn[0] (output)  345.9  349.5  -3.5 (VIOLATED)
+
+The ECO now repairs the partition's setup with a 10 ps margin (E11): 16
+cells resized, 2 pins swapped, 76 hold buffers, and the outputs read +3.8 ps
+at worst in the parasitics-first order. Reading the constraints after the
+parasitics, as the top's ECO does, would remove the cause, but that option
+needs the estimate of changed nets, which the partition's ECO has never
+run with.
+
+E11's whole sign-off (``signoff run signoff/rel_port.toml -j 4 --record``,
+commit d7c28e3, 60 minutes):
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 92 (control): rtl/rel_async_fifo.sv:50: u_record_fifo.wr_rst_n stuck at 1 in '!wr_rst_n', in the logic of u_record_fifo.wr_full
+   SIGNOFF PASS rel_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E6 (before the mend)
+     - E11
+   * - setup slack, func SS (ps)
+     - +0.9
+     - +3.8
+   * - hold slack, worst (ps)
+     - +2.8
+     - +2.1 (shift, FF)
+   * - timed endpoints
+     - 28,485
+     - 34,130
+   * - power on the workload (mW)
+     - 10.79
+     - 10.76
+   * - IR drop
+     - 0.21%
+     - 0.20%
+   * - lines, branches covered
+     - 98.7%, 99.2%
+     - 98.8%, 99.2%
+
+The timed endpoints grew with the scan enables, now timed in shift. The
+scan shift simulation of E11's final database passes (4 chains, 5,641
+flops), as do the project's floorplan checks of its placed and final
+databases. The floorplan check's scan domain test compared each chain's
+leaf clock nets, which fails on every routed database; it now follows them
+through the tree's buffers and inverters to their roots, and it fails on a
+copy of E11's database with one flop of chain 0 moved onto the MAC side's
+tree (``FAIL scan_domains: scan_in[0]: core_clk rx_clk``).
+
+The crossings check lists the chain's last flop by name, and this layout
+ends chain 3 on ``u_record_fifo.rd_binary[3]`` where E6 ended it on
+``rd_binary[0]``, so the entry changed with the layout.
+
+The top (run T43)
+-----------------
+
+``make`` from synthesis at 8 threads with E10's views, started before E11
+existed. E11 changed only cells inside the partition (its ECO), so its LEF
+is unchanged and its Liberty views move by the few picoseconds of its
+repair; the top's later stages read E11's views. A ``make`` from the
+committed files builds the top from E11's views throughout, which is not
+the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T43
+     - T41 (before the mend)
+   * - synthesized cells, flops
+     - 57,493, 8,834
+     - ---
+   * - placed cells with taps
+     - 72,071
+     - ---
+   * - global route, after three repair rounds (ps, SS)
+     - -28.7, TNS -281, no overflow
+     - -25.0, TNS -305, no overflow
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - leaf balance before the ECO (register leaves, SS)
+     - 298 leaves from 416.4 to 470.3 ps, target 436.0 ps
+     - ---
+   * - clock step before the ECO
+     - 3 leaf drivers sized up, 1 leaf split
+     - 5 leaves, 2 split
+
+The ECO's first pass repaired to -44.5 ps (TNS -350 ps) on its placement
+estimates and routed its changes with no violations. Its second pass, the
+final reports and the top's sign-off had not run when this record was
+written.
+
+Not run
+-------
+
+* The top's whole sign-off on T43, and with it the first timing of
+  ``scan_en`` against the test clock at the top; the partition's shift
+  timing includes it and passes (E11).
+* Flat timing, the lane-skew and pin-map tables and the hand-off views on
+  T43 with E11; the data sheet's tables stay those of T35 and E6, and the
+  partition's own figures above are E11's.
+* The top's scan shift simulation on T43.
+* Gate-level simulation of the new bench case on the top's netlist; the
+  partition's gate-level runs (24 of 24) include it.
