@@ -266,10 +266,21 @@ the same run.
      - 3 leaf drivers sized up, 1 leaf split
      - 5 leaves, 2 split
 
-The ECO's first pass repaired to -44.5 ps (TNS -350 ps) on its placement
-estimates and routed its changes with no violations. Its second pass, the
-final reports and the top's sign-off had not run when this record was
-written.
+The ECO's first pass started at -51.2 ps on the route's extraction (153
+endpoints, bank 1's ``s2_distance``), repaired to -44.5 ps on its placement
+estimates and routed its changes with no violations. The second pass
+started at -44.7 ps on the first pass's extraction (73 endpoints, TNS
+-553 ps, the same bank 1 paths) and repaired to -41.5 ps on its estimates;
+its route, the final reports and the top's sign-off had not finished when
+this record was written. T41 ended at -33.3 ps, so T43 is not better on the
+paths that kept T41 open, as expected of a layout that changes nothing
+there.
+
+The top's scan shift simulation passes on T43's placed database with E10's
+placed chains: 20 chains, 31,392 flops (the 32 pipeline flops among them),
+in 1,315 s. The four-state simulation of the mended RTL passes (36 control
+outputs known after reset), and its bad-input cases each fail as they
+should.
 
 Not run
 -------
@@ -280,6 +291,5 @@ Not run
 * Flat timing, the lane-skew and pin-map tables and the hand-off views on
   T43 with E11; the data sheet's tables stay those of T35 and E6, and the
   partition's own figures above are E11's.
-* The top's scan shift simulation on T43.
 * Gate-level simulation of the new bench case on the top's netlist; the
   partition's gate-level runs (24 of 24) include it.
