@@ -2,8 +2,8 @@ Lane skew at the MAC pins
 =========================
 
 This record is written by ``scripts/lane_skew.tcl`` (``make lane-skew``) for
-run T35 of the top and run E6 of the partition, at commit
-``e27e216a43a7``. It is regenerated rather than edited.
+run T44 of the top and run E11 of the partition, at commit
+``fdf4b1cf0537``. It is regenerated rather than edited.
 
 Each corner is timed in its own OpenSTA session on both levels' final
 netlists, with the top's extracted parasitics and the partition's read once
@@ -27,60 +27,60 @@ Insertion is the late arrival of ``rx_fclkN`` at those flops.
      - hold slack (bit)
    * - 0
      - SS
-     - 134.3
-     - 143.8
-     - 9.7
-     - +891.5 (``rx_event0[61]``)
-     - +40.1 (``rx_event0[36]``)
+     - 134.6
+     - 143.3
+     - 11.6
+     - +888.8 (``rx_event0[57]``)
+     - +40.6 (``rx_event0[32]``)
    * - 0
      - FF
-     - 76.5
-     - 86.3
-     - 9.6
-     - +910.4 (``rx_event0[54]``)
-     - +45.7 (``rx_event0[36]``)
+     - 76.4
+     - 85.2
+     - 9.7
+     - +908.7 (``rx_event0[57]``)
+     - +46.9 (``rx_event0[32]``)
    * - 1
      - SS
-     - 134.0
-     - 143.5
-     - 9.7
-     - +891.2 (``rx_event1[61]``)
-     - +40.3 (``rx_event1[36]``)
+     - 134.3
+     - 142.9
+     - 11.7
+     - +888.5 (``rx_event1[57]``)
+     - +40.9 (``rx_event1[32]``)
    * - 1
      - FF
-     - 76.3
-     - 86.1
-     - 9.6
-     - +910.2 (``rx_event1[54]``)
-     - +45.9 (``rx_event1[36]``)
+     - 76.2
+     - 85.0
+     - 9.8
+     - +908.6 (``rx_event1[57]``)
+     - +47.1 (``rx_event1[32]``)
    * - 2
      - SS
-     - 134.1
-     - 143.6
-     - 9.7
-     - +891.3 (``rx_event2[61]``)
-     - +40.2 (``rx_event2[36]``)
+     - 134.4
+     - 143.1
+     - 11.7
+     - +888.6 (``rx_event2[57]``)
+     - +40.8 (``rx_event2[32]``)
    * - 2
      - FF
      - 76.4
-     - 86.2
-     - 9.6
-     - +910.4 (``rx_event2[54]``)
-     - +45.7 (``rx_event2[36]``)
+     - 85.1
+     - 9.8
+     - +908.7 (``rx_event2[57]``)
+     - +46.9 (``rx_event2[32]``)
    * - 3
      - SS
-     - 134.0
-     - 143.6
-     - 9.6
-     - +891.2 (``rx_event3[61]``)
-     - +40.3 (``rx_event3[36]``)
+     - 134.3
+     - 143.0
+     - 11.6
+     - +888.5 (``rx_event3[57]``)
+     - +40.9 (``rx_event3[32]``)
    * - 3
      - FF
-     - 76.3
-     - 86.1
-     - 9.6
-     - +910.2 (``rx_event3[54]``)
-     - +45.9 (``rx_event3[36]``)
+     - 76.2
+     - 85.0
+     - 9.7
+     - +908.6 (``rx_event3[57]``)
+     - +47.1 (``rx_event3[32]``)
 
 The setup and hold slacks are taken against the MAC's budget of
 640 ps and 90 ps after the ``rx_fclkN`` edge at the pins.
@@ -98,60 +98,60 @@ The setup and hold slacks are taken against the MAC's budget of
      - hold slack
    * - 0
      - SS
-     - 226.1 to 265.0
-     - -23.8 (``tx_record0[19]``)
-     - +37.3 (``tx_record0[6]``)
-     - +14.7
-     - +28.2
+     - 228.5 to 267.7
+     - -23.5 (``tx_record0[23]``)
+     - +38.2 (``tx_record0[6]``)
+     - +13.8
+     - +28.5
    * - 0
      - FF
-     - 133.4 to 154.5
-     - -15.3 (``tx_record0[23]``)
-     - +20.4 (``tx_record0[6]``)
-     - +31.6
-     - +36.7
+     - 135.2 to 156.4
+     - -15.5 (``tx_record0[23]``)
+     - +20.6 (``tx_record0[6]``)
+     - +31.4
+     - +36.5
    * - 1
      - SS
-     - 225.8 to 264.7
-     - -23.9 (``tx_record1[19]``)
-     - +37.2 (``tx_record1[6]``)
-     - +14.8
-     - +28.1
+     - 228.3 to 267.4
+     - -23.6 (``tx_record1[23]``)
+     - +38.1 (``tx_record1[6]``)
+     - +13.9
+     - +28.4
    * - 1
      - FF
-     - 133.2 to 154.3
-     - -15.3 (``tx_record1[23]``)
-     - +20.3 (``tx_record1[6]``)
-     - +31.7
-     - +36.7
+     - 135.0 to 156.2
+     - -15.6 (``tx_record1[23]``)
+     - +20.6 (``tx_record1[6]``)
+     - +31.4
+     - +36.4
    * - 2
      - SS
-     - 226.0 to 264.9
-     - -23.8 (``tx_record2[19]``)
-     - +37.2 (``tx_record2[6]``)
-     - +14.8
-     - +28.2
+     - 228.5 to 267.7
+     - -23.6 (``tx_record2[23]``)
+     - +38.1 (``tx_record2[6]``)
+     - +13.9
+     - +28.4
    * - 2
      - FF
-     - 133.4 to 154.5
-     - -15.3 (``tx_record2[23]``)
-     - +20.3 (``tx_record2[6]``)
-     - +31.7
-     - +36.7
+     - 135.2 to 156.4
+     - -15.6 (``tx_record2[23]``)
+     - +20.6 (``tx_record2[6]``)
+     - +31.4
+     - +36.4
    * - 3
      - SS
-     - 225.9 to 264.8
-     - -23.9 (``tx_record3[19]``)
-     - +37.1 (``tx_record3[6]``)
-     - +14.9
-     - +28.1
+     - 228.4 to 267.5
+     - -23.7 (``tx_record3[23]``)
+     - +38.0 (``tx_record3[6]``)
+     - +14.0
+     - +28.3
    * - 3
      - FF
-     - 133.3 to 154.4
-     - -15.4 (``tx_record3[23]``)
-     - +20.2 (``tx_record3[6]``)
-     - +31.8
-     - +36.6
+     - 135.1 to 156.3
+     - -15.6 (``tx_record3[23]``)
+     - +20.5 (``tx_record3[6]``)
+     - +31.5
+     - +36.4
 
 A change before the edge is negative. The check keeps 8 ps of
 ``tx_fclkN`` uncertainty out of the 60 ps window and credits the clock path

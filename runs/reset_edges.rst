@@ -1,5 +1,5 @@
-Reset edge copies and scan_en in shift (runs E9, E10 and T43)
-=============================================================
+Reset edge copies and scan_en in shift (runs E9 to E11, T43 and T44)
+====================================================================
 
 Two faults found by reading the RTL and the constraints, mended together and
 laid out once at both levels from synthesis.
@@ -271,8 +271,9 @@ endpoints, bank 1's ``s2_distance``), repaired to -44.5 ps on its placement
 estimates and routed its changes with no violations. The second pass
 started at -44.7 ps on the first pass's extraction (73 endpoints, TNS
 -553 ps, the same bank 1 paths) and repaired to -41.5 ps on its estimates;
-its route, the final reports and the top's sign-off had not finished when
-this record was written. T41 ended at -33.3 ps, so T43 is not better on the
+its route was stopped before it finished, and T43's build folder was lost
+with the machine that held it, so T43 has no final figures; T44 below
+takes its place. T41 ended at -33.3 ps, so T43 is not better on the
 paths that kept T41 open, as expected of a layout that changes nothing
 there.
 
@@ -282,14 +283,117 @@ in 1,315 s. The four-state simulation of the mended RTL passes (36 control
 outputs known after reset), and its bad-input cases each fail as they
 should.
 
+Both levels built again (E11 and T44)
+-------------------------------------
+
+The machine that held E11 and T43 was replaced, and both levels were built
+again by ``make`` from commit fdf4b1c at 8 threads, the partition first.
+
+The partition repeats E11 exactly: the flow's final slack (+8.9 ps setup,
++8.8 ps hold), its MAC report and its whole sign-off (SIGNOFF PASS, 27
+passed, setup +3.8 ps, hold +2.1 ps, power 10.755 mW, 34,130 timed
+endpoints) give E11's figures, and the sign-off's record left
+``runs/signoff.csv`` unchanged. The scan shift simulation of its final
+database and the floorplan checks of its placed and final databases pass
+again.
+
+T44 is the top from synthesis on E11's views throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T44
+     - T43 (E10's views up to the route)
+   * - synthesized cells, flops
+     - 57,493, 8,834
+     - 57,493, 8,834
+   * - placed cells with taps, utilization (floorplan check)
+     - 72,106, 52.8%
+     - 72,071, 52.8%
+   * - placement after its repair (ps, SS, ideal clocks)
+     - -25.5
+     - -28.0
+   * - clock tree stage after its repair (ps, SS)
+     - -1.4
+     - -3.1
+   * - global route, after three repair rounds (ps, SS)
+     - -33.8, TNS -227, no overflow, hold +10.0
+     - -28.7, TNS -281, no overflow, hold +9.1
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - leaf balance before the ECO (register leaves, SS)
+     - 297 leaves from 405.2 to 454.8 ps, target 430.5 ps; 45 padded, 35
+       lost padding, 44 late without padding to take out
+     - 298 leaves from 416.4 to 470.3 ps, target 436.0 ps
+   * - clock step before the ECO
+     - 3 leaf drivers sized up, 1 leaf split
+     - 3 leaf drivers sized up, 1 leaf split
+   * - ECO first pass: start after electrical repair, its repair's own
+       reading (ps, SS)
+     - -54.5 on 243 endpoints, -58.7 on 92 (1,337 cells changed, routed
+       with 0 violations)
+     - -51.2 on 153 endpoints, -44.5
+   * - ECO second pass, on the first pass's extraction
+     - -53.1 on 73 endpoints, -24.8 on 11 (125 cells changed, routed with
+       0 violations)
+     - -44.7 on 73 endpoints, -41.5; not finished
+   * - final, SS alone
+     - -60.0 ps, TNS -1,313 ps; hold +17.6 ps
+     - ---
+   * - final, FF alone
+     - setup +158.9 ps, hold +8.9 ps
+     - ---
+   * - cells, standard-cell area, SLVT share
+     - 75,958, 9,184.9 um2, 10.3%
+     - ---
+
+The worst path at SS on the final extraction runs inside bank 1, from
+``s2_distance[17]`` to ``s3_base[17]`` (-60.0 ps), with one ``OA211x2``
+stage of 229.0 ps in it; the next two misses are -55.8 and -52.6 ps.
+The second pass's repair read -24.8 ps on its own estimates and the
+extraction after its route -60.0 ps, so the paths that it changed were
+timed there on wires that the route did not follow. T41 ended at
+-33.3 ps with the same ECO, so T44 is 26.7 ps worse than the last signed
+layout on bank 1's paths, which the reset mend does not touch.
+
+Flat timing of T44 with E11 (``make flat-timing``, one mode and corner a
+session) reads func setup -60.0 ps at SS on 126 endpoints (TNS
+-2,067 ps) and +31.4 ps at FF; func hold +2.6 ps at SS and -0.2 ps at FF on
+one endpoint, not read (T41: +7.3 ps at FF); shift setup +325.9 ps at SS
+and +393.6 ps at FF; shift hold -9.4 ps at SS on 6 endpoints and -8.5 ps
+at FF on 5, not read (T41: -9.5 and -6.2 ps). ``core_clk`` insertion is
+514.3 ps at SS and 320.3 ps at FF, its skew 142.2 ps at SS (T41
+131.1 ps) and 83.2 ps at FF; ``rx_fclk`` insertion at most 143.3 ps, lane
+skew at most 11.7 ps and the ``tx_record`` window 13.8 ps to spare at SS,
+all within their limits.
+
+``scan_en`` in shift at the top: a probe of T44's final database with the
+top's shift constraints and its own extraction, one corner a session,
+reads the enable's worst setup slack as 1,773.2 ps at SS and 2,068.2 ps at
+FF (partition 3's ``scan_en`` pin against its MAC side's test clock) and
+its worst hold slack as 101.3 ps at FF and 140.5 ps at SS (partition 0's
+pin against the core side's test clock). The enable meets its shift
+timing at both corners; the sign-off run times it at TT as well.
+
+A placement trial (not taken)
+-----------------------------
+
+On T44's floorplan, placement was run once more with each bank's s2
+registers (390 a bank, ``s2_*``) in an inclusive region within 40 um of
+its context RAM's centre in x and on its own side of the midpoint between
+the two banks of a gap (``runs/top_trial_bank_regions.patch`` on
+commit fdf4b1c, 4 threads). Global placement placed each region apart from
+the rest, the repair after it started at -370.3 ps against T44's
+-138.1 ps and ended at -228.3 ps against -25.5 ps, and legalization
+failed on 2,551 cells. The trial went no further, and the flow has no
+such regions.
+
 Not run
 -------
 
-* The top's whole sign-off on T43, and with it the first timing of
-  ``scan_en`` against the test clock at the top; the partition's shift
-  timing includes it and passes (E11).
-* Flat timing, the lane-skew and pin-map tables and the hand-off views on
-  T43 with E11; the data sheet's tables stay those of T35 and E6, and the
-  partition's own figures above are E11's.
+* T44's whole sign-off had not finished when this record was written.
+* The hand-off views on T44 and E11; the views stay those of T35 and E6.
 * Gate-level simulation of the new bench case on the top's netlist; the
   partition's gate-level runs (24 of 24) include it.

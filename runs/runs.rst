@@ -900,3 +900,33 @@ without taps.
      - ---
      - 9,034
      - ``reset_edges.rst``
+   * - E11
+     - ``rel_port``, ``make`` from synthesis at commit fdf4b1c on a new machine, 8 threads
+     - final database, one corner a session; its whole sign-off
+     - +8.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,137.8
+     - ``reset_edges.rst``
+   * - T44
+     - ``rel_top``, ``make`` from synthesis at commit fdf4b1c with E11's views, 8 threads
+     - global route and repair on its parasitics (both corners)
+     - -33.8
+     - -227
+     - +10.0
+     - 0
+     - ---
+     - 9,011
+     - ``reset_edges.rst``
+   * - T44
+     - ``rel_top``, the same
+     - detailed route, fill, ECO in two passes; final database, one corner a session
+     - -60.0
+     - -1,313
+     - +8.9
+     - 0
+     - 0
+     - 9,185
+     - ``reset_edges.rst``

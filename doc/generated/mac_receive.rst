@@ -1,4 +1,4 @@
-.. list-table:: Receive window at the pins (ps from the ``rx_fclkN`` rising edge, runs T35 and E6)
+.. list-table:: Receive window at the pins (ps from the ``rx_fclkN`` rising edge, runs T44 and E11)
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -10,50 +10,50 @@
      - hold margin
    * - 0
      - SS
-     - 68.5
-     - 49.9
-     - +891.5
-     - +40.1
+     - 71.2
+     - 49.4
+     - +888.8
+     - +40.6
    * - 0
      - FF
-     - 49.6
-     - 44.3
-     - +910.4
-     - +45.7
+     - 51.3
+     - 43.1
+     - +908.7
+     - +46.9
    * - 1
      - SS
-     - 68.8
-     - 49.7
-     - +891.2
-     - +40.3
+     - 71.5
+     - 49.1
+     - +888.5
+     - +40.9
    * - 1
      - FF
-     - 49.8
-     - 44.1
-     - +910.2
-     - +45.9
+     - 51.4
+     - 42.9
+     - +908.6
+     - +47.1
    * - 2
      - SS
-     - 68.7
-     - 49.8
-     - +891.3
-     - +40.2
+     - 71.4
+     - 49.2
+     - +888.6
+     - +40.8
    * - 2
      - FF
-     - 49.6
-     - 44.3
-     - +910.4
-     - +45.7
+     - 51.3
+     - 43.1
+     - +908.7
+     - +46.9
    * - 3
      - SS
-     - 68.8
-     - 49.7
-     - +891.2
-     - +40.3
+     - 71.5
+     - 49.1
+     - +888.5
+     - +40.9
    * - 3
      - FF
-     - 49.8
-     - 44.1
-     - +910.2
-     - +45.9
+     - 51.4
+     - 42.9
+     - +908.6
+     - +47.1
 

@@ -1,4 +1,4 @@
-.. list-table:: Change of each record bit (ps from the ``tx_fclkN`` rising edge, worst of the four ports, runs T35 and E6)
+.. list-table:: Change of each record bit (ps from the ``tx_fclkN`` rising edge, worst of the four ports, runs T44 and E11)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -8,185 +8,185 @@
      - FF earliest
      - FF latest
    * - 39
-     - -12.1
-     - +22.9
+     - -12.7
+     - +22.0
      - -8.0
      - +10.7
    * - 38
-     - -5.1
-     - +32.0
-     - -3.9
-     - +15.7
-   * - 37
-     - -19.9
-     - +17.0
-     - -12.2
-     - +6.0
-   * - 36
-     - -19.0
-     - +18.0
-     - -11.9
-     - +6.3
-   * - 35
-     - -19.6
+     - -2.3
+     - +34.8
+     - -2.2
      - +17.3
-     - -12.1
-     - +6.0
-   * - 34
-     - -21.3
-     - +15.8
-     - -13.2
-     - +5.2
-   * - 33
-     - -20.5
-     - +16.8
-     - -12.9
-     - +5.5
-   * - 32
-     - -20.3
-     - +16.4
-     - -12.9
-     - +5.1
-   * - 31
-     - -22.3
-     - +14.0
-     - -14.0
-     - +3.9
-   * - 30
-     - -19.5
-     - +17.2
-     - -12.8
-     - +5.1
-   * - 29
-     - -22.1
-     - +14.1
-     - -14.2
-     - +3.6
-   * - 28
-     - -22.9
-     - +13.2
-     - -14.7
-     - +2.9
-   * - 27
-     - -23.1
-     - +12.8
-     - -15.0
-     - +2.5
-   * - 26
+   * - 37
      - -19.7
-     - +17.2
-     - -13.5
-     - +4.3
-   * - 25
-     - -20.4
-     - +15.7
-     - -14.0
-     - +3.5
-   * - 24
-     - -22.2
-     - +13.8
-     - -14.9
-     - +2.6
-   * - 23
-     - -22.8
-     - +13.1
-     - -15.4
-     - +2.0
-   * - 22
-     - -21.9
-     - +14.1
-     - -14.5
-     - +3.0
-   * - 21
-     - -22.7
-     - +13.4
-     - -14.8
-     - +2.9
-   * - 20
-     - -20.5
+     - +16.9
+     - -11.8
+     - +6.3
+   * - 36
+     - -20.6
      - +15.9
-     - -13.3
-     - +4.5
-   * - 19
-     - -23.9
-     - +11.1
-     - -15.1
-     - +2.4
-   * - 18
-     - -20.3
-     - +16.3
+     - -12.3
+     - +5.8
+   * - 35
+     - -18.6
+     - +18.3
+     - -11.2
+     - +6.9
+   * - 34
+     - -17.9
+     - +19.5
+     - -11.0
+     - +7.3
+   * - 33
+     - -19.0
+     - +18.2
+     - -11.6
+     - +6.7
+   * - 32
+     - -20.6
+     - +15.8
      - -12.6
      - +5.4
-   * - 17
+   * - 31
+     - -21.1
+     - +15.1
+     - -13.0
+     - +4.9
+   * - 30
+     - -20.8
+     - +15.4
+     - -13.1
+     - +4.6
+   * - 29
+     - -20.0
+     - +16.3
+     - -12.8
+     - +4.8
+   * - 28
      - -19.2
-     - +17.7
+     - +17.2
+     - -12.6
+     - +4.9
+   * - 27
+     - -22.2
+     - +13.5
+     - -14.4
+     - +2.9
+   * - 26
+     - -21.2
+     - +15.3
+     - -14.0
+     - +3.7
+   * - 25
+     - -21.1
+     - +14.8
+     - -14.0
+     - +3.3
+   * - 24
+     - -20.2
+     - +15.7
+     - -13.8
+     - +3.4
+   * - 23
+     - -23.7
+     - +11.7
+     - -15.6
+     - +1.5
+   * - 22
+     - -21.0
+     - +14.8
+     - -14.2
+     - +3.0
+   * - 21
+     - -20.9
+     - +15.2
+     - -13.7
+     - +3.8
+   * - 20
+     - -22.4
+     - +13.5
+     - -14.2
+     - +3.3
+   * - 19
+     - -20.4
+     - +15.8
+     - -12.9
+     - +4.8
+   * - 18
+     - -19.1
+     - +17.4
      - -11.9
-     - +6.4
+     - +5.9
+   * - 17
+     - -21.3
+     - +14.9
+     - -13.1
+     - +4.7
    * - 16
-     - -17.2
-     - +20.2
-     - -10.4
-     - +8.1
+     - -20.7
+     - +15.7
+     - -12.4
+     - +5.5
    * - 15
-     - -18.1
-     - +20.6
-     - -10.7
-     - +8.5
+     - -19.2
+     - +18.0
+     - -11.5
+     - +6.9
    * - 14
-     - -17.1
-     - +20.7
-     - -10.2
-     - +8.6
+     - -19.0
+     - +18.2
+     - -11.2
+     - +7.2
    * - 13
+     - -17.6
+     - +19.6
+     - -10.1
+     - +8.3
+   * - 12
+     - -19.0
+     - +18.3
+     - -10.8
+     - +7.8
+   * - 11
+     - -16.8
+     - +20.7
+     - -9.5
+     - +9.0
+   * - 10
+     - -0.3
+     - +37.2
+     - -0.4
+     - +19.6
+   * - 9
+     - -17.7
+     - +19.7
+     - -9.8
+     - +8.9
+   * - 8
      - -17.7
      - +19.8
-     - -10.2
-     - +8.6
-   * - 12
-     - -16.4
-     - +21.7
-     - -9.5
-     - +9.5
-   * - 11
-     - -18.3
-     - +19.2
-     - -10.3
-     - +8.5
-   * - 10
-     - -2.7
-     - +35.2
-     - -1.4
-     - +18.8
-   * - 9
-     - -2.5
-     - +35.4
-     - -1.1
-     - +19.0
-   * - 8
-     - -0.8
-     - +37.3
-     - -0.3
-     - +20.0
+     - -9.7
+     - +9.0
    * - 7
-     - -2.5
-     - +35.5
-     - -1.1
-     - +19.3
+     - -1.0
+     - +36.8
+     - -0.4
+     - +19.8
    * - 6
-     - -0.7
-     - +37.3
-     - -0.2
-     - +20.4
+     - +0.3
+     - +38.2
+     - +0.3
+     - +20.6
    * - 5
-     - -1.7
-     - +36.4
-     - -0.5
+     - -1.1
+     - +36.6
+     - -0.3
      - +19.9
    * - 4
-     - -2.7
-     - +35.2
-     - -1.0
-     - +19.3
+     - -1.7
+     - +36.0
+     - -0.5
+     - +19.5
    * - 3
      - constant 0
      - ---
@@ -203,8 +203,8 @@
      - constant 0
      - ---
    * - 0
-     - -8.0
-     - +28.6
-     - -3.9
-     - +16.1
+     - -5.4
+     - +31.1
+     - -2.8
+     - +17.0
 

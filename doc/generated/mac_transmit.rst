@@ -1,4 +1,4 @@
-.. list-table:: Record window at the pins (ps from the ``tx_fclkN`` rising edge, runs T35 and E6)
+.. list-table:: Record window at the pins (ps from the ``tx_fclkN`` rising edge, runs T44 and E11)
    :header-rows: 1
    :widths: 8 8 16 22 22 12 12
 
@@ -11,58 +11,58 @@
      - hold margin
    * - 0
      - SS
-     - 226.1 to 265.0
-     - -23.8 (``tx_record0[19]``)
-     - +37.3 (``tx_record0[6]``)
-     - +14.7
-     - +28.2
+     - 228.5 to 267.7
+     - -23.5 (``tx_record0[23]``)
+     - +38.2 (``tx_record0[6]``)
+     - +13.8
+     - +28.5
    * - 0
      - FF
-     - 133.4 to 154.5
-     - -15.3 (``tx_record0[23]``)
-     - +20.4 (``tx_record0[6]``)
-     - +31.6
-     - +36.7
+     - 135.2 to 156.4
+     - -15.5 (``tx_record0[23]``)
+     - +20.6 (``tx_record0[6]``)
+     - +31.4
+     - +36.5
    * - 1
      - SS
-     - 225.8 to 264.7
-     - -23.9 (``tx_record1[19]``)
-     - +37.2 (``tx_record1[6]``)
-     - +14.8
-     - +28.1
+     - 228.3 to 267.4
+     - -23.6 (``tx_record1[23]``)
+     - +38.1 (``tx_record1[6]``)
+     - +13.9
+     - +28.4
    * - 1
      - FF
-     - 133.2 to 154.3
-     - -15.3 (``tx_record1[23]``)
-     - +20.3 (``tx_record1[6]``)
-     - +31.7
-     - +36.7
+     - 135.0 to 156.2
+     - -15.6 (``tx_record1[23]``)
+     - +20.6 (``tx_record1[6]``)
+     - +31.4
+     - +36.4
    * - 2
      - SS
-     - 226.0 to 264.9
-     - -23.8 (``tx_record2[19]``)
-     - +37.2 (``tx_record2[6]``)
-     - +14.8
-     - +28.2
+     - 228.5 to 267.7
+     - -23.6 (``tx_record2[23]``)
+     - +38.1 (``tx_record2[6]``)
+     - +13.9
+     - +28.4
    * - 2
      - FF
-     - 133.4 to 154.5
-     - -15.3 (``tx_record2[23]``)
-     - +20.3 (``tx_record2[6]``)
-     - +31.7
-     - +36.7
+     - 135.2 to 156.4
+     - -15.6 (``tx_record2[23]``)
+     - +20.6 (``tx_record2[6]``)
+     - +31.4
+     - +36.4
    * - 3
      - SS
-     - 225.9 to 264.8
-     - -23.9 (``tx_record3[19]``)
-     - +37.1 (``tx_record3[6]``)
-     - +14.9
-     - +28.1
+     - 228.4 to 267.5
+     - -23.7 (``tx_record3[23]``)
+     - +38.0 (``tx_record3[6]``)
+     - +14.0
+     - +28.3
    * - 3
      - FF
-     - 133.3 to 154.4
-     - -15.4 (``tx_record3[23]``)
-     - +20.2 (``tx_record3[6]``)
-     - +31.8
-     - +36.6
+     - 135.1 to 156.3
+     - -15.6 (``tx_record3[23]``)
+     - +20.5 (``tx_record3[6]``)
+     - +31.5
+     - +36.4
 
