@@ -361,9 +361,14 @@ layout on bank 1's paths, which the reset mend does not touch.
 Flat timing of T44 with E11 (``make flat-timing``, one mode and corner a
 session) reads func setup -60.0 ps at SS on 126 endpoints (TNS
 -2,067 ps) and +31.4 ps at FF; func hold +2.6 ps at SS and -0.2 ps at FF on
-one endpoint, not read (T41: +7.3 ps at FF); shift setup +325.9 ps at SS
-and +393.6 ps at FF; shift hold -9.4 ps at SS on 6 endpoints and -8.5 ps
-at FF on 5, not read (T41: -9.5 and -6.2 ps). ``core_clk`` insertion is
+one endpoint (T41: +7.3 ps at FF); shift setup +325.9 ps at SS and
++393.6 ps at FF; shift hold -9.4 ps at SS on 6 endpoints and -8.5 ps at FF
+on 5 (T41: -9.5 and -6.2 ps). A probe of the same sessions names them: at
+FF the top's ``cfg_rto_min[31]`` to partition 3's
+``u_path_table.min_timeout[7]`` (-0.2 ps in both modes), and in shift
+``rx_rst_nN``'s removal checks at the ``u_rx_reset_core`` and
+``u_mac_reset`` flops against the test clock, ports 2 and 1 at SS (-9.4 to
+-3.4 ps) and port 3 at FF (-8.5 to -7.9 ps). ``core_clk`` insertion is
 514.3 ps at SS and 320.3 ps at FF, its skew 142.2 ps at SS (T41
 131.1 ps) and 83.2 ps at FF; ``rx_fclk`` insertion at most 143.3 ps, lane
 skew at most 11.7 ps and the ``tx_record`` window 13.8 ps to spare at SS,
@@ -394,6 +399,10 @@ Not run
 -------
 
 * T44's whole sign-off had not finished when this record was written.
+
+The top's scan shift simulation passes on T44's final database with E11's
+final chains: 20 chains, 31,392 flops, in 1,217 s; the project's floorplan
+checks pass on its placed and final databases.
 * The hand-off views on T44 and E11; the views stay those of T35 and E6.
 * Gate-level simulation of the new bench case on the top's netlist; the
   partition's gate-level runs (24 of 24) include it.
