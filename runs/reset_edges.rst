@@ -382,6 +382,15 @@ its worst hold slack as 101.3 ps at FF and 140.5 ps at SS (partition 0's
 pin against the core side's test clock). The enable meets its shift
 timing at both corners; the sign-off run times it at TT as well.
 
+``make handoff`` writes both levels' views from T44 and E11 and checks
+them: 27 of 27 arcs agree with the paths behind them within 3 ps (largest
+difference 0.56 ps, ``te_retx_valid``), and the top's GDS holds the
+partition four times as its own GDS.
+
+The top's scan shift simulation passes on T44's final database with E11's
+final chains: 20 chains, 31,392 flops, in 1,217 s; the project's floorplan
+checks pass on its placed and final databases.
+
 A placement trial (not taken)
 -----------------------------
 
@@ -399,10 +408,5 @@ Not run
 -------
 
 * T44's whole sign-off had not finished when this record was written.
-
-The top's scan shift simulation passes on T44's final database with E11's
-final chains: 20 chains, 31,392 flops, in 1,217 s; the project's floorplan
-checks pass on its placed and final databases.
-* The hand-off views on T44 and E11; the views stay those of T35 and E6.
 * Gate-level simulation of the new bench case on the top's netlist; the
   partition's gate-level runs (24 of 24) include it.
