@@ -391,6 +391,53 @@ The top's scan shift simulation passes on T44's final database with E11's
 final chains: 20 chains, 31,392 flops, in 1,217 s; the project's floorplan
 checks pass on its placed and final databases.
 
+T44's whole sign-off (``signoff run signoff/rel_top.toml -j 10 --record``,
+101 minutes beside the hand-off views and the flat timing) ends SIGNOFF
+OPEN rel_top: 27 passed, open slack and electrical, both on the pending
+list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T44
+     - T41 (before the mend)
+   * - setup, func SS (ps); endpoints missing, total
+     - -60.0; 66 of 20,847, -1,313
+     - -33.3; 77 of 20,847, -992
+   * - setup, func TT and FF (ps)
+     - +17.1, +24.4
+     - ---
+   * - hold, func (ps, worst corner)
+     - +8.9 (FF)
+     - ---
+   * - output hold in shift, SS, TT, FF (ps); outputs missing
+     - -153.5, -135.6, -124.2; 152 of 245
+     - -173.0, -149.1, -135.9; 152 of 245
+   * - setup in shift, worst corner (ps)
+     - +383.5 (SS)
+     - ---
+   * - pins over the slew limit, SS, TT, FF
+     - 7, 4, 2 (worst 0.335 ns, ``_083887_/B`` on the worst setup path)
+     - 4, 2, 2 (worst 0.336 ns)
+   * - timed endpoints
+     - 50,988
+     - 42,188
+   * - power on the workload (TT)
+     - 169.6 mW
+     - 170.1 mW
+   * - IR drop, VDD and VSS
+     - 1.07%, 1.11%
+     - 1.07%, 1.12%
+   * - ``core_clk`` mean arrival at the 134 port registers, SS
+     - 404.9 ps, all within 21.2 ps
+     - ---
+
+DRC, LVS, routing, the grid, crossings, the clock, SDC and levels checks
+pass; the levels check reads the partition's sign-off (E11, SIGNOFF PASS).
+The timed endpoints grew with ``scan_en``, now timed in shift.
+``runs/signoff.csv`` holds the run's figures.
+
 A placement trial (not taken)
 -----------------------------
 
@@ -407,6 +454,5 @@ such regions.
 Not run
 -------
 
-* T44's whole sign-off had not finished when this record was written.
 * Gate-level simulation of the new bench case on the top's netlist; the
   partition's gate-level runs (24 of 24) include it.
