@@ -265,3 +265,13 @@ minutes that CI is given; no idle run was measured on that commit:
    PASS top_synth (313 s)
    ci took 1704 s
    ci: 11 passed, 0 failed
+
+A fresh clone of commit 21f3a33, run the same way with an empty HOME and
+nothing else running, passed 11 of 11 steps in 977 s (``time .ci/run``,
+16 min 18 s):
+
+.. code-block:: text
+
+   PASS port_place (428 s)
+   PASS top_synth (164 s)
+   ci: 11 passed, 0 failed
