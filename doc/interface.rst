@@ -528,7 +528,8 @@ Register port
 The register port is AXI4-Lite on ``axi_aclk`` with 16-bit byte addresses
 and 32-bit data. The low two address bits are ignored. ``axi_awready`` and
 ``axi_wready`` rise together, for one cycle, in the cycle after the first
-cycle in which both a write address and write data are valid. The response
+cycle in which both a write address and write data are valid and no write
+response waits. The response
 follows on the next cycle and is held until ``axi_bready``. A read address is
 taken when no read is in progress, that is neither in the cycle after another
 read address was taken nor while a read response waits. The register port
@@ -693,15 +694,16 @@ Events that arrive while a FIFO is closed are dropped and not counted, and
 records built while a port's record FIFO is closed are lost and not
 counted.
 
-After the later of the two releases, port N writes every event that it
-captures from the edge given below, and events before then may be dropped
-without being counted. Each synchronizer adds one edge when the release
+After the releases, port N writes every event that it captures from the
+later of the edges that the table gives for the two releases, each counted
+from its own release, and events before then may be dropped without being
+counted. Each synchronizer adds one edge when the release
 falls within its flop's setup window.
 
 .. list-table::
    :header-rows: 1
 
-   * - later release
+   * - release
      - first capturing ``rx_fclkN`` edge whose event is written
    * - ``rx_rst_nN``
      - the third ``rx_fclkN`` edge after the release, and no earlier than
