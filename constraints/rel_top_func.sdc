@@ -91,7 +91,9 @@ for {set port 0} {$port < 4} {incr port} {
 # Resets are asserted at any time and released through synchronizers. Through the synchronizers' clear pins they reach
 # the registers that they clear, the registers that synchronize them again and the ports that they close at once
 # (te_send_ready, te_retx_valid and the register port's ready and valid outputs), and no register that they do not
-# clear, so their paths get a bound of one core period and no hold check.
+# clear, so their paths get a bound of one core period and no hold check. Registers that are read outside a reset (the
+# configuration, which the core copies) take their reset from an edge copy (rtl/rel_reset_edge.sv), a register that
+# synchronizes it again, so that an assertion reaches them only at a clock edge and on timed paths.
 set resets [get_ports {core_rst_n axi_rst_n rx_rst_n*}]
 set_max_delay 909 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -6,6 +6,7 @@ module rel_regfile
 ) (
   input  logic                                   axi_clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_mode,
   input  logic                                   axi_awvalid,
   output logic                                   axi_awready,
   input  logic [15:0]                            axi_awaddr,
@@ -92,8 +93,20 @@ module rel_regfile
 
   assign write_word = axi_awaddr[15:2];
 
+  // The core copies read the configuration on core_clk, outside this reset, so the configuration registers take a
+  // copy of the reset that asserts at axi_clk's edge: at any edge either every bit loads its reset value or none
+  // does, and the core sees the old configuration or the reset one, never a mix of the two.
+  logic config_rst_n;
+
+  rel_reset_edge u_config_reset_edge (
+    .clk       (axi_clk),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (config_rst_n)
+  );
+
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!config_rst_n) begin
       reorder <= 7'd8;
       coalesce <= 4'd4;
       tick <= 16'd1024;

@@ -439,6 +439,7 @@ module rel_top
   ) u_regfile (
     .axi_clk       (axi_clk),
     .rst_n         (axi_rst_sync_n),
+    .scan_mode     (scan_mode),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),

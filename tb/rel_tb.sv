@@ -667,6 +667,24 @@ module rel_tb;
     end
   end
 
+  // The core copies the configuration registers on core_clk without their reset, so their reset term may
+  // change only in the time step of an axi_clk edge. Each edge judges the last change before it. A change of
+  // scan_mode leaves the next edge unjudged, since the term then switches between its bypass and its flop.
+  realtime config_reset_edge_time = -1.0;
+  realtime config_reset_change_time = -1.0;
+
+  always @(posedge scan_mode or negedge scan_mode) config_reset_edge_time = -1.0;
+
+  always @(posedge dut.u_regfile.config_rst_n or negedge dut.u_regfile.config_rst_n)
+    if (!scan_mode) config_reset_change_time <= $realtime;
+
+  always @(posedge dut.u_regfile.axi_clk) begin
+    if (!scan_mode && config_reset_edge_time >= 0.0 && config_reset_change_time > config_reset_edge_time
+        && config_reset_change_time != $realtime)
+      fail($sformatf("configuration reset term changed between axi_clk edges, at %0.3f ns", config_reset_change_time));
+    config_reset_edge_time <= $realtime;
+  end
+
   task automatic axi_edge();
     @(posedge axi_aclk);
   endtask
@@ -2829,6 +2847,62 @@ module rel_tb;
     write_config(ADDR_RTO, 32'h0004_0100);
   endtask
 
+  // writes to TICK and RTO back to back, each offered until it is taken, until axi_rst_n falls
+  task automatic config_writes();
+    bit rto;
+    rto = 1'b0;
+    axi_edge();
+    #(CORE_DRIVE);
+    axi_bready = 1'b1;
+    while (axi_rst_n) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = rto ? ADDR_RTO : ADDR_TICK;
+      axi_wvalid = 1'b1;
+      axi_wdata = $urandom;
+      axi_wstrb = 4'hF;
+      do axi_edge(); while (!(snap_awready && snap_wready) && axi_rst_n);
+      rto = !rto;
+      #(CORE_DRIVE);
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_awaddr = $urandom;
+    axi_wdata = $urandom;
+  endtask
+
+  // axi_rst_n at any point of an axi_clk cycle while events flow and configuration writes are offered,
+  // taken or answered
+  task automatic axi_reset_during_writes();
+    longint sent_by;
+    for (int p = 0; p < 4; p++) send_in_order(p, 464 + p, 32, 1);
+    sent_by = mac_sent[0] + 8 + $urandom_range(0, 8);
+    while (mac_sent[0] < sent_by) cycles(1);
+    fork
+      config_writes();
+      begin
+        repeat ($urandom_range(2, 9)) axi_edge();
+        between_edges(-1, 2.0 * core_period);
+        axi_rst_n = 1'b0;
+      end
+    join
+    cycles(2);
+    axi_closed = 1'b1;
+    hold_reset(16, 0, 4'h0);
+    between_edges(-1, 2.0 * core_period);
+    axi_rst_n = 1'b1;
+    model.reset_config();
+    repeat (4) axi_edge();
+    #(CORE_DRIVE);
+    axi_closed = 1'b0;
+    read_check(ADDR_TICK, 32'd1024, "(after axi_rst_n during configuration writes)");
+    read_check(ADDR_RTO, 32'h0040_0406, "(after axi_rst_n during configuration writes)");
+    read_check(ADDR_REORDER, 32'd8, "(after axi_rst_n during configuration writes)");
+    read_check(ADDR_COALESCE, 32'd4, "(after axi_rst_n during configuration writes)");
+    write_config(ADDR_TICK, 32'd32);
+    write_config(ADDR_RTO, 32'h0004_0100);
+    drain();
+  endtask
+
   task automatic reset_between_edges();
     fresh_start(1'b0);
     write_config(ADDR_TICK, 32'd32);
@@ -2838,6 +2912,7 @@ module rel_tb;
     check_counters();
     for (int trial = 0; trial < 4; trial++) core_reset_between_edges();
     for (int trial = 0; trial < 4; trial++) axi_reset_between_edges();
+    for (int trial = 0; trial < 8; trial++) axi_reset_during_writes();
     drain();
     check_counters();
   endtask
