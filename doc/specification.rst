@@ -158,7 +158,7 @@ Top units:
      - ``rel_retx_arbiter``
      - round-robin of the banks' expiries onto ``te_retx``
    * - register file
-     - ``rel_regfile``
+     - ``rel_regfile``, ``rel_reset_edge``
      - AXI4-Lite, configuration and counters
    * - clocks and resets
      - ``rel_clock_div``, ``rel_reset_sync``, ``rel_clock_mux``
@@ -787,7 +787,8 @@ clock; every other register has a synchronous reset, because the ASAP7 scan
 flops have no asynchronous reset.
 
 An asynchronous assertion must not reach the D input or load enable of a
-register that the reset does not clear, since a fall between two edges
+register that the reset does not clear, nor the reset term of a register
+whose value is read outside that reset, since a fall between two edges
 would split that register. Inside a partition each synchronizer's output is
 therefore copied by one more flop, which asserts and releases at its
 clock's edge, one edge after the synchronizer. The FIFO halves, the event
@@ -796,8 +797,12 @@ output reaches only the record launch's valid flop, which it clears so that
 bit 39 falls at the first ``rx_fclk`` edge after the assertion, and the core
 half's open-flag synchronizer, together with the copy, so that the core
 half closes at once and opens only after the MAC half's pointers have been
-cleared. The register file's read handshake leaves out its reset term for
-the same reason.
+cleared. In the top, the register file's configuration registers, which
+the core copies on ``core_clk`` outside ``axi_rst_n``, take the same kind of
+copy of the ``axi_clk`` synchronizer's output, so that at any edge either
+all of them load their reset values or none does. The register port's ready
+and valid outputs take the synchronizer's output and fall at once, and the
+read handshake leaves out its reset term for the same reason.
 
 Each FIFO half is opened by a flag from the other side: the other half's
 synchronized reset, passed through a two-flop synchronizer. A half leaving
