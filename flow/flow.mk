@@ -2,7 +2,8 @@ FLOW_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 LEVEL ?= rel_port
 LEVELS := rel_port rel_top
-THREADS ?= 4
+# the runs in runs/ used 8 threads; placement and routing repeat exactly only at the same count
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVEL_DIR := flow/$(LEVEL)
@@ -162,7 +163,8 @@ $(BUILD_DIR)/%_tt.spef: $(BUILD_DIR)/%.odb $(SCRIPTS)/extract.tcl
 # database and its netlist
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef FORCE
 	$(call stamp,$(BUILD_DIR)/5_3_fill.odb $(BUILD_DIR)/5_3_fill_ss.spef $(BUILD_DIR)/5_3_fill_ff.spef $(SCRIPTS)/load.tcl \
-	  $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/eco.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/eco_setup.tcl $(LEVEL_DIR)/shift_setup.tcl) \
+	  $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/eco.tcl $(wildcard $(LEVEL_DIR)/repair_setup.tcl $(LEVEL_DIR)/eco_setup.tcl $(LEVEL_DIR)/shift_setup.tcl \
+	  $(LEVEL_DIR)/eco_shift_setup.tcl) \
 	  $(ECO_BALANCE_FILES) $(ECO_HOLD_FILES) $(ECO_CLOCK_FILES) $(wildcard $(LEVEL_DIR)/eco.mk) $(SDC_FUNC) $(SDC_SHIFT) \
 	  $(if $(ECO_SECOND),$(SCRIPTS)/extract.tcl),$(ECO_OPTIONS)openroad -version)
 

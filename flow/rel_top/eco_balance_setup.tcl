@@ -11,3 +11,15 @@ set balance_percentile 50
 set balance_tolerance 10.0
 set balance_step 20.0
 set balance_pad_cell BUFx2_ASAP7_75t_L
+
+# Run T44's worst path at SS after the ECO (-60.0 ps, bank 1's s2_distance to s3_base) started on a leaf that this
+# step had padded by one buffer and ended on one 73 ps earlier. Leaves are padded only as far as the setup slack of
+# the paths that start on them allows, and a leaf whose ending paths miss gets up to two buffers that its starting
+# paths can spare.
+set balance_slack 1
+set balance_useful_steps 2
+
+# The SRAMs' own buffers keep the lead of one buffer that the route stage gave them (their inputs' hold). On T44's
+# extraction bank 0's bitmap RAM was clocked 23 ps ahead of that, the earliest of core_clk's sinks through the
+# hierarchy.
+set balance_sram_lead 35.0

@@ -33,7 +33,8 @@ set eco_estimate_changed 1
 # its neighbours. Timed on the platform's values, the second pass's repair read the worst path (a cfg_reorder copy's
 # buffer to partition 3, resized up) at +8.0 ps with its net at 39.6 fF and 110.6 ps of wire, and extraction gave
 # 61.1 fF, 177.1 ps and -55.4 ps. The repair therefore estimates the nets that it changes with the fitted values.
-set_wire_rc -signal -resistance [expr {0.0323151 * 0.961}] -capacitance [expr {0.173323 * 1.457}]
+set eco_wire_cap [expr {0.173323 * 1.457}]
+set_wire_rc -signal -resistance [expr {0.0323151 * 0.961}] -capacitance $eco_wire_cap
 set eco_full_route_args {-allow_congestion -congestion_iterations 20}
 
 # The divided clock's hold is repaired one corner a session before this step (flow/scripts/eco_hold.tcl), since
@@ -47,3 +48,14 @@ set_false_path -hold -to [get_clocks {axi_clk axi_aclk}]
 # the first pass's extraction with 5%, the final extraction had 30 pins over 0.32 ns at SS, 28 of them by 0.1 to
 # 5.2% and two by 7.8% and 16.6% (repeaters that the repair had put on long nets and timed on its estimate).
 set eco_slew_margin 10
+
+# hold into the partitions, as in the shift pass (eco_shift_setup.tcl)
+set_clock_uncertainty -hold 23 [get_pins {g_port[*].u_port/core_clk}]
+
+# Run T44's second pass swapped an input of one of bank 1's gates beside the context RAM, re-estimated the net to it
+# from a buffer 80 um east (43.1 fF of wire over 102.5 um of pin span, 1.7 times the estimate) at 25.8 fF and read
+# its worst path at -24.8 ps, which the route gave back at -60.0 ps. Nets on failing paths with 1.4 times the wire of
+# their estimate count as detoured: those with 20 fF or more get a buffer halfway, the others are held.
+set eco_detour_ratio 1.4
+set eco_detour_split 20.0
+set eco_detour_buffer BUFx4f_ASAP7_75t_SL

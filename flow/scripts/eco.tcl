@@ -127,9 +127,78 @@ if {[info exists free_shift_cells_electrical] && $free_shift_cells_electrical} {
     if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
   }
 }
-# a level may repair setup with a margin (eco_setup_margin, in ps)
+# A change to any cell of a net has the resizer time that net on its placement estimate from then on, which misses
+# a route's detour. A level may name a ratio of extracted wire capacitance to the estimate over the pins' bounding
+# box (eco_detour_ratio, with eco_wire_cap in fF/um) above which a net on a failing path counts as detoured. Such a
+# net with at least eco_detour_split fF of wire gets a buffer (eco_detour_buffer) halfway between its driver and its
+# loads, and the others are held from buffering and pin swaps through the setup repair.
+set detour_held {}
+if {[info exists eco_detour_ratio]} {
+  set scene [sta::find_scene ss]
+  if {$scene eq "NULL"} { error "eco: no scene ss for the detour check" }
+  set checked {}
+  set detours {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver]} continue
+      set net [$pin net]
+      if {$net eq "NULL" || [dict exists $checked [get_full_name $net]]} continue
+      dict set checked [get_full_name $net] 1
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+      set xs {}
+      set ys {}
+      set load_x 0.0
+      set load_y 0.0
+      set loads 0
+      set driver {}
+      foreach iterm [$db_net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+        set center [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        if {[$iterm isOutputSignal]} {
+          set driver $center
+        } else {
+          set load_x [expr {$load_x + [lindex $center 0]}]
+          set load_y [expr {$load_y + [lindex $center 1]}]
+          incr loads
+        }
+      }
+      if {$driver eq {} || $loads == 0} continue
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      set wire [sta::capacitance_sta_ui [$net wire_capacitance $scene max]]
+      if {$span < 10.0 || $wire < $eco_detour_ratio * $eco_wire_cap * $span} continue
+      set middle [list [ord::dbu_to_microns [expr {int(([lindex $driver 0] + $load_x / $loads) / 2.0)}]] \
+        [ord::dbu_to_microns [expr {int(([lindex $driver 1] + $load_y / $loads) / 2.0)}]]]
+      lappend detours [list $net $db_net $wire $span $middle]
+    }
+  }
+  # the nets are changed only after the paths are read
+  foreach detour $detours {
+    lassign $detour net db_net wire span middle
+    if {$wire >= $eco_detour_split} {
+      insert_buffer -net $net -buffer_cell $eco_detour_buffer -location $middle -buffer_name detour -net_name detour_net
+      puts [format "eco: %s split at (%.1f, %.1f), %.1f fF of wire over %.1f um of pin span" [get_full_name $net] \
+        {*}$middle $wire $span]
+    } else {
+      $db_net setDoNotTouch 1
+      lappend detour_held $db_net
+      puts [format "eco: %s held, %.1f fF of wire over %.1f um of pin span" [get_full_name $net] $wire $span]
+    }
+  }
+  puts "eco: [llength $detours] nets with detours, [llength $detour_held] of them held"
+}
+
+# a level may repair setup with a margin (eco_setup_margin, in ps); a pin swap on a held net's load would have the
+# net estimated again, so with nets held the repair swaps no pins
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set setup_options [expr {[llength $detour_held] ? {-skip_pin_swap} : {}}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
+foreach net $detour_held {
+  $net setDoNotTouch 0
+}
 # Hold repair may buffer ahead of the shift pass's cells: at the top, held, they left the resizer a driver with no
 # loads that it could move (RSZ-3009), so a level can free them for this step. It adds cells only.
 if {[info exists free_shift_cells] && $free_shift_cells} {

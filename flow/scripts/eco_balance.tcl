@@ -60,6 +60,7 @@ foreach clock $balance_clocks {
     set driver [net_driver [$iterm getNet]]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
     dict lappend leaves [$driver getName] [rise_arrival $pin]
+    dict lappend leaf_registers [$driver getName] [$pin instance]
   }
 }
 if {[dict size $leaves] < 100} { error "clock balance: only [dict size $leaves] register leaves found" }
@@ -67,6 +68,59 @@ set means [dict map {name arrivals} $leaves { expr {[tcl::mathop::+ {*}$arrivals
 set sorted [lsort -real [dict values $means]]
 set count [llength $sorted]
 set target [lindex $sorted [expr {min($count - 1, int($balance_percentile / 100.0 * $count))}]]
+set targets [dict map {name mean} $means { set target }]
+
+# SRAMs by their own clock buffer, which a level with balance_sram_lead keeps that far ahead of the target
+if {[info exists balance_sram_lead]} {
+  set sram_count 0
+  foreach inst [$block getInsts] {
+    if {![string match fake* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm wclk] }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "clock balance: no clock on [$inst getName]" }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} { error "clock balance: no driver on [$iterm getName]" }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    dict set means [$driver getName] [rise_arrival $pin]
+    dict set targets [$driver getName] [expr {$target - $balance_sram_lead}]
+    dict lappend leaf_registers [$driver getName] [$pin instance]
+    incr sram_count
+  }
+  if {$sram_count == 0} { error "clock balance: balance_sram_lead is set and no SRAM was found" }
+}
+
+# Setup slack of a leaf's registers on this extraction, as the start and as the end of paths. A buffer ahead of a
+# leaf takes balance_step from every path that starts there and gives it to every path that ends there, so with
+# balance_slack set a leaf is padded only as far as its starting paths keep their slack, loses padding only as far as
+# its ending paths keep theirs, and a leaf whose ending paths miss gets up to balance_useful_steps more buffers that
+# its starting paths can spare.
+proc worst_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
+proc register_slacks {insts} {
+  set starts {}
+  set ends {}
+  foreach inst $insts {
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[get_name [$pin port]] in {CLK SE SI clk wclk rclk}} continue
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} { lappend starts $pin } elseif {$direction eq "input"} { lappend ends $pin }
+    }
+    $pins finish
+  }
+  return [list [worst_slack $starts] [worst_slack $ends]]
+}
+
+if {![info exists balance_slack]} { set balance_slack 0 }
+if {![info exists balance_useful_steps]} { set balance_useful_steps 0 }
 
 set summary [open $build/6_0_balance.txt w]
 puts $summary [format "leaves %d from %.1f to %.1f ps, target %.1f ps (percentile %s), tolerance %.1f ps" $count \
@@ -79,13 +133,49 @@ set unpadded 0
 set late_unpadded 0
 set pad_master [[ord::get_db] findMaster $balance_pad_cell]
 if {$pad_master eq "NULL"} { error "clock balance: no cell $balance_pad_cell" }
+set held_back 0
+set useful 0
 dict for {name mean} $means {
   set leaf [$block findInst $name]
-  set offset [expr {$mean - $target}]
-  if {abs($offset) <= $balance_tolerance} continue
-  set steps [expr {max(1, int(round(abs($offset) / $balance_step)))}]
+  set offset [expr {$mean - [dict get $targets $name]}]
+  set late [expr {$offset > $balance_tolerance}]
+  set early [expr {$offset < -$balance_tolerance}]
+  set steps [expr {($late || $early) ? max(1, int(round(abs($offset) / $balance_step))) : 0}]
   set chain [leaf_padding $leaf]
-  if {$offset < 0} {
+  set note ""
+  if {$balance_slack} {
+    lassign [register_slacks [dict get $leaf_registers $name]] start_slack end_slack
+    set note [format " (setup slack %.1f ps starting, %.1f ps ending)" $start_slack $end_slack]
+    # buffers that the starting paths can give, and that the ending paths can lose
+    set spare_start [expr {$start_slack >= 1e8 ? 99 : max(0, int(floor($start_slack / $balance_step)))}]
+    set spare_end [expr {$end_slack >= 1e8 ? 99 : max(0, int(floor($end_slack / $balance_step)))}]
+    if {$late} {
+      set wanted $steps
+      set steps [expr {min($steps, $spare_end)}]
+    } else {
+      set wanted $steps
+      if {$end_slack < 0} {
+        incr wanted [expr {min($balance_useful_steps, int(ceil(-$end_slack / $balance_step)))}]
+      }
+      set steps [expr {min($wanted, $spare_start)}]
+      if {$steps > 0} { set early 1 }
+      if {$steps > ($offset < -$balance_tolerance ? max(1, int(round(abs($offset) / $balance_step))) : 0)} {
+        incr useful
+      }
+    }
+    if {$steps < $wanted} {
+      incr held_back
+      if {$steps == 0} { puts $summary [format "%s %.1f ps: held, none of %d%s" $name $mean $wanted $note] }
+    }
+  }
+  if {$steps == 0} {
+    if {$late && ![llength $chain]} {
+      incr late_unpadded
+      puts $summary [format "%s %.1f ps: late, no padding to take out%s" $name $mean $note]
+    }
+    continue
+  }
+  if {$early} {
     # early: buffers between the leaf's input and its net, beside the leaf
     set sink [$leaf findITerm A]
     set box [$leaf getBBox]
@@ -95,8 +185,11 @@ dict for {name mean} $means {
       set net [$sink getNet]
       set out [odb::dbNet_create $block ${label}_balance_eco_${index}_net]
       $out setSigType CLOCK
+      set held [[$sink getInst] isDoNotTouch]
+      [$sink getInst] setDoNotTouch 0
       $sink disconnect
       $sink connect $out
+      [$sink getInst] setDoNotTouch $held
       [$pad findITerm A] connect $net
       [$pad findITerm Y] connect $out
       $pad setLocation [$box xMin] [expr {[$box yMin] + [ord::microns_to_dbu 1.08]}]
@@ -106,13 +199,13 @@ dict for {name mean} $means {
       incr added
     }
     incr padded
-    puts $summary [format "%s %.1f ps: %d added" $name $mean $steps]
+    puts $summary [format "%s %.1f ps: %d added%s" $name $mean $steps $note]
   } else {
     # late: its own padding taken out, nearest the leaf first; a late leaf with none stays
     set take [expr {min($steps, [llength $chain])}]
     if {$take == 0} {
       incr late_unpadded
-      puts $summary [format "%s %.1f ps: late, no padding to take out" $name $mean]
+      puts $summary [format "%s %.1f ps: late, no padding to take out%s" $name $mean $note]
       continue
     }
     for {set index 0} {$index < $take} {incr index} {
@@ -137,7 +230,7 @@ dict for {name mean} $means {
     if {$driver eq "NULL"} { error "clock balance: $name has no driver after its padding was taken out" }
     lappend changed [$driver getName]
     incr unpadded
-    puts $summary [format "%s %.1f ps: %d of %d padding buffers taken out" $name $mean $take [llength $chain]]
+    puts $summary [format "%s %.1f ps: %d of %d padding buffers taken out%s" $name $mean $take [llength $chain] $note]
   }
 }
 # a held cell stays held; the new ones are held by the ECO from its list
@@ -146,6 +239,8 @@ puts $summary "buffers_added $added"
 puts $summary "leaves_unpadded $unpadded"
 puts $summary "buffers_removed $removed"
 puts $summary "late_leaves_without_padding $late_unpadded"
+puts $summary "leaves_held_back_by_slack $held_back"
+puts $summary "leaves_padded_for_slack $useful"
 close $summary
 puts [exec cat $build/6_0_balance.txt]
 

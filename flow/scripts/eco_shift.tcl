@@ -20,6 +20,10 @@ set shift_corners 1
 if {[file exists $level_dir/shift_setup.tcl]} {
   source $level_dir/shift_setup.tcl
 }
+# the level's own additions to this pass: extra hold uncertainty and buffers ahead of named pins (shift_pin_buffers)
+if {[file exists $level_dir/eco_shift_setup.tcl]} {
+  source $level_dir/eco_shift_setup.tcl
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 if {!$parasitics_first} {
   read_spef $build/5_3_fill_ff.spef
@@ -66,6 +70,22 @@ foreach item $misses {
       -buffer_name shift_hold -net_name shift_hold_net
   }
   puts [format "%s %.1f ps, %d buffers" [get_full_name $pin] $slack $count]
+}
+
+# pins whose hold check the level's views do not carry get a fixed number of buffers ahead of them
+if {[info exists shift_pin_buffers]} {
+  foreach {name count} $shift_pin_buffers {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} { error "shift pass: no single pin $name" }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -location $location \
+        -buffer_name shift_pin -net_name shift_pin_net
+    }
+    puts [format "%s: %d buffers ahead of it" $name $count]
+  }
 }
 
 set changed [open $build/6_1_shift.changed w]
