@@ -302,6 +302,32 @@ module rel_regfile
       $error("rel_regfile: read changed between axi_clk edges without axi_arvalid, at %0t", read_change_time);
     read_edge_time <= $realtime;
   end
+
+  // The core copies the configuration registers on core_clk without their reset, so their reset term may change only
+  // in the time step of an axi_clk edge. Each edge judges the last change before it. A change of scan_mode leaves the
+  // next edge unjudged, since the term then switches between its bypass and its flop.
+  realtime config_reset_edge_time;
+  realtime config_reset_change_time;
+
+  initial begin
+    config_reset_edge_time = -1.0;
+    config_reset_change_time = -1.0;
+  end
+
+  always @(posedge scan_mode or negedge scan_mode) begin
+    config_reset_edge_time = -1.0;
+  end
+
+  always @(posedge config_rst_n or negedge config_rst_n) begin
+    if (!scan_mode) config_reset_change_time <= $realtime;
+  end
+
+  always @(posedge axi_clk) begin
+    if (!scan_mode && config_reset_edge_time >= 0.0 && config_reset_change_time > config_reset_edge_time
+        && config_reset_change_time != $realtime)
+      $error("rel_regfile: configuration reset term changed between axi_clk edges, at %0t", config_reset_change_time);
+    config_reset_edge_time <= $realtime;
+  end
 `endif
 
 endmodule

@@ -11,12 +11,11 @@ files=$(python3 -c 'import json; d = json.load(open("designs/rel_port.json")); p
   || { echo "assertion-cases: FAIL, designs/rel_port.json not read"; exit 1; }
 
 failed=0
-expect_stop() {
-  local name=$1 file=$2 text=$3 test=$4
-  local root=$work/$name
-  local log=$work/$name.log
 
-  # a copy of the RTL with one patch from tests/cases
+# a copy of the RTL with one patch from tests/cases, in $work/NAME
+patched() {
+  local name=$1
+  local root=$work/$name
   rm -rf "$root"
   mkdir -p "$root/tests/unit"
   cp -r rtl tb "$root/"
@@ -24,8 +23,32 @@ expect_stop() {
   if ! patch -s -p1 -d "$root" < "tests/cases/$name.patch"; then
     echo "UNEXPECTED, $name: tests/cases/$name.patch does not apply"
     failed=$((failed + 1))
-    return
+    return 1
   fi
+}
+
+# the testbench on the patched copy, in $work/NAME/obj/bench
+build_bench() {
+  local name=$1
+  local root=$work/$name
+  local sources=()
+  for source in $files; do
+    sources+=("$root/$source")
+  done
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+      --x-initial unique --x-assign unique -j "$threads" --top-module rel_tb --Mdir "$root/obj" -o bench \
+      "${sources[@]}" "$root/tests/unit/top/cells.v" > "$root/build.log" 2>&1; then
+    echo "UNEXPECTED, $name: the testbench does not build (log $root/build.log)"
+    failed=$((failed + 1))
+    return 1
+  fi
+}
+
+expect_stop() {
+  local name=$1 file=$2 text=$3 test=$4
+  local root=$work/$name
+  local log=$work/$name.log
+  patched "$name" || return
 
   # the line of the assertion that holds the text
   local line
@@ -36,18 +59,7 @@ expect_stop() {
     return
   fi
 
-  local sources=()
-  for source in $files; do
-    sources+=("$root/$source")
-  done
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-      --x-initial unique --x-assign unique -j "$threads" --top-module rel_tb --Mdir "$root/obj" -o bench \
-      "${sources[@]}" "$root/tests/unit/top/cells.v" > "$root/build.log" 2>&1; then
-    echo "UNEXPECTED, $name: the testbench does not build (log $root/build.log)"
-    failed=$((failed + 1))
-    return
-  fi
-
+  build_bench "$name" || return
   timeout 600 "$root/obj/bench" "+test=$test" > "$log" 2>&1
   local status=$?
   local finding="$file:$line: Assertion failed"
@@ -85,6 +97,31 @@ expect_stop latency_bypass_stage rel_bank.sv "|-> \$past(s1_bypass" bypass
 
 # return crossbar: the partition's ret_valid doubled
 expect_stop latency_return_crossbar_stage rel_return_xbar.sv "|-> ret_valid[p] && ret_conn[p]" basic
+
+# a check that reports by \$error: the run must fail with its message
+expect_error() {
+  local name=$1 message=$2 test=$3
+  local root=$work/$name
+  local log=$work/$name.log
+  patched "$name" || return
+  if ! grep -q "\$error(\"$message" "$root/rtl/"*.sv; then
+    echo "UNEXPECTED, $name: no \$error with '$message' in rtl/"
+    failed=$((failed + 1))
+    return
+  fi
+  build_bench "$name" || return
+  timeout 600 "$root/obj/bench" "+test=$test" > "$log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ] && grep -q "$message" "$log" && ! grep -q "^BENCH PASS" "$log"; then
+    echo "as expected, $name stops: $(grep -m1 "$message" "$log" | sed "s#$root/##")"
+  else
+    echo "UNEXPECTED, $name: exit $status, no line with '$message' (log $log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# register file: the configuration registers reset from the synchronizer's output, which asserts between edges
+expect_error config_reset_term "rel_regfile: configuration reset term changed between axi_clk edges" resets
 
 echo "assertion-cases: $([ "$failed" -eq 0 ] && echo PASS || echo FAIL), $failed unexpected"
 [ "$failed" -eq 0 ]

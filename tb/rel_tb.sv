@@ -667,24 +667,6 @@ module rel_tb;
     end
   end
 
-  // The core copies the configuration registers on core_clk without their reset, so their reset term may
-  // change only in the time step of an axi_clk edge. Each edge judges the last change before it. A change of
-  // scan_mode leaves the next edge unjudged, since the term then switches between its bypass and its flop.
-  realtime config_reset_edge_time = -1.0;
-  realtime config_reset_change_time = -1.0;
-
-  always @(posedge scan_mode or negedge scan_mode) config_reset_edge_time = -1.0;
-
-  always @(posedge dut.u_regfile.config_rst_n or negedge dut.u_regfile.config_rst_n)
-    if (!scan_mode) config_reset_change_time <= $realtime;
-
-  always @(posedge dut.u_regfile.axi_clk) begin
-    if (!scan_mode && config_reset_edge_time >= 0.0 && config_reset_change_time > config_reset_edge_time
-        && config_reset_change_time != $realtime)
-      fail($sformatf("configuration reset term changed between axi_clk edges, at %0.3f ns", config_reset_change_time));
-    config_reset_edge_time <= $realtime;
-  end
-
   task automatic axi_edge();
     @(posedge axi_aclk);
   endtask
