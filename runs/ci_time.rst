@@ -275,3 +275,17 @@ nothing else running, passed 11 of 11 steps in 977 s (``time .ci/run``,
    PASS port_place (428 s)
    PASS top_synth (164 s)
    ci: 11 passed, 0 failed
+
+A fresh clone of commit f926271 (the configuration reset term's check in the
+register file), run the same way with an empty HOME while the top's whole
+sign-off (8 jobs), the assertion cases (4 Verilator threads) and the
+lane-skew report ran beside it, passed 11 of 11 steps in 1,753 s
+(``time .ci/run``, 29 min 13 s). That is over the 20 minutes that CI is
+given; no idle run was measured on that commit:
+
+.. code-block:: text
+
+   PASS port_place (907 s)
+   PASS top_synth (273 s)
+   ci took 1753 s
+   ci: 11 passed, 0 failed

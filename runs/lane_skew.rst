@@ -2,8 +2,8 @@ Lane skew at the MAC pins
 =========================
 
 This record is written by ``scripts/lane_skew.tcl`` (``make lane-skew``) for
-run T44 of the top and run E11 of the partition, at commit
-``fdf4b1cf0537``. It is regenerated rather than edited.
+run T45 of the top and run E11 of the partition, at commit
+``f926271280af``. It is regenerated rather than edited.
 
 Each corner is timed in its own OpenSTA session on both levels' final
 netlists, with the top's extracted parasitics and the partition's read once
@@ -34,7 +34,7 @@ Insertion is the late arrival of ``rx_fclkN`` at those flops.
      - +40.6 (``rx_event0[32]``)
    * - 0
      - FF
-     - 76.4
+     - 76.5
      - 85.2
      - 9.7
      - +908.7 (``rx_event0[57]``)
@@ -42,15 +42,15 @@ Insertion is the late arrival of ``rx_fclkN`` at those flops.
    * - 1
      - SS
      - 134.3
-     - 142.9
-     - 11.7
+     - 143.0
+     - 11.6
      - +888.5 (``rx_event1[57]``)
      - +40.9 (``rx_event1[32]``)
    * - 1
      - FF
      - 76.2
      - 85.0
-     - 9.8
+     - 9.7
      - +908.6 (``rx_event1[57]``)
      - +47.1 (``rx_event1[32]``)
    * - 2
@@ -59,7 +59,7 @@ Insertion is the late arrival of ``rx_fclkN`` at those flops.
      - 143.1
      - 11.7
      - +888.6 (``rx_event2[57]``)
-     - +40.8 (``rx_event2[32]``)
+     - +40.7 (``rx_event2[32]``)
    * - 2
      - FF
      - 76.4
@@ -69,14 +69,14 @@ Insertion is the late arrival of ``rx_fclkN`` at those flops.
      - +46.9 (``rx_event2[32]``)
    * - 3
      - SS
-     - 134.3
+     - 134.4
      - 143.0
      - 11.6
      - +888.5 (``rx_event3[57]``)
      - +40.9 (``rx_event3[32]``)
    * - 3
      - FF
-     - 76.2
+     - 76.3
      - 85.0
      - 9.7
      - +908.6 (``rx_event3[57]``)
@@ -112,7 +112,7 @@ The setup and hold slacks are taken against the MAC's budget of
      - +36.5
    * - 1
      - SS
-     - 228.3 to 267.4
+     - 228.3 to 267.5
      - -23.6 (``tx_record1[23]``)
      - +38.1 (``tx_record1[6]``)
      - +13.9
@@ -120,10 +120,10 @@ The setup and hold slacks are taken against the MAC's budget of
    * - 1
      - FF
      - 135.0 to 156.2
-     - -15.6 (``tx_record1[23]``)
+     - -15.5 (``tx_record1[23]``)
      - +20.6 (``tx_record1[6]``)
      - +31.4
-     - +36.4
+     - +36.5
    * - 2
      - SS
      - 228.5 to 267.7
@@ -133,14 +133,14 @@ The setup and hold slacks are taken against the MAC's budget of
      - +28.4
    * - 2
      - FF
-     - 135.2 to 156.4
-     - -15.6 (``tx_record2[23]``)
+     - 135.2 to 156.5
+     - -15.5 (``tx_record2[23]``)
      - +20.6 (``tx_record2[6]``)
      - +31.4
-     - +36.4
+     - +36.5
    * - 3
      - SS
-     - 228.4 to 267.5
+     - 228.4 to 267.6
      - -23.7 (``tx_record3[23]``)
      - +38.0 (``tx_record3[6]``)
      - +14.0

@@ -930,3 +930,43 @@ without taps.
      - 0
      - 9,185
      - ``reset_edges.rst``
+   * - T45
+     - ``rel_top``, RTL with the configuration registers' reset edge copy (commit 6151dda), E11's views; ``make`` from synthesis, 8 threads
+     - placement
+     - -36.6
+     - -391
+     - -8.2
+     - ---
+     - ---
+     - 8,648
+     - ``top_closure_t45.rst``
+   * - T46
+     - ``rel_top``, as T45 with the placer's timing-driven net weights up to 4 (default 1.9); stopped
+     - placement
+     - -40.1
+     - -619
+     - -12.6
+     - ---
+     - ---
+     - 8,643
+     - ``top_closure_t45.rst``
+   * - T45
+     - ``rel_top``, the same as T45 above
+     - global route and repair on its parasitics (both corners)
+     - -75.5
+     - -664
+     - +9.7
+     - 0
+     - ---
+     - 9,038
+     - ``top_closure_t45.rst``
+   * - T45
+     - ``rel_top``, the same, with the ECO of commit 8df261c
+     - detailed route, fill, ECO in two passes; final database, one corner a session
+     - -97.6
+     - -5,153
+     - +9.0
+     - 0
+     - 0
+     - 9,201
+     - ``top_closure_t45.rst``

@@ -1,4 +1,4 @@
-.. list-table:: Receive window at the pins (ps from the ``rx_fclkN`` rising edge, runs T44 and E11)
+.. list-table:: Receive window at the pins (ps from the ``rx_fclkN`` rising edge, runs T45 and E11)
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -35,9 +35,9 @@
    * - 2
      - SS
      - 71.4
-     - 49.2
+     - 49.3
      - +888.6
-     - +40.8
+     - +40.7
    * - 2
      - FF
      - 51.3

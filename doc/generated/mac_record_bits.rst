@@ -1,4 +1,4 @@
-.. list-table:: Change of each record bit (ps from the ``tx_fclkN`` rising edge, worst of the four ports, runs T44 and E11)
+.. list-table:: Change of each record bit (ps from the ``tx_fclkN`` rising edge, worst of the four ports, runs T45 and E11)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -13,7 +13,7 @@
      - -8.0
      - +10.7
    * - 38
-     - -2.3
+     - -2.4
      - +34.8
      - -2.2
      - +17.3
@@ -34,12 +34,12 @@
      - +6.9
    * - 34
      - -17.9
-     - +19.5
+     - +19.6
      - -11.0
      - +7.3
    * - 33
      - -19.0
-     - +18.2
+     - +18.3
      - -11.6
      - +6.7
    * - 32
@@ -51,7 +51,7 @@
      - -21.1
      - +15.1
      - -13.0
-     - +4.9
+     - +4.8
    * - 30
      - -20.8
      - +15.4
@@ -79,7 +79,7 @@
      - +3.7
    * - 25
      - -21.1
-     - +14.8
+     - +14.7
      - -14.0
      - +3.3
    * - 24
@@ -99,12 +99,12 @@
      - +3.0
    * - 21
      - -20.9
-     - +15.2
+     - +15.3
      - -13.7
      - +3.8
    * - 20
      - -22.4
-     - +13.5
+     - +13.4
      - -14.2
      - +3.3
    * - 19
@@ -114,32 +114,32 @@
      - +4.8
    * - 18
      - -19.1
-     - +17.4
+     - +17.5
      - -11.9
      - +5.9
    * - 17
      - -21.3
-     - +14.9
+     - +15.1
      - -13.1
-     - +4.7
+     - +4.8
    * - 16
      - -20.7
      - +15.7
      - -12.4
-     - +5.5
+     - +5.6
    * - 15
      - -19.2
-     - +18.0
+     - +17.7
      - -11.5
-     - +6.9
+     - +6.7
    * - 14
      - -19.0
-     - +18.2
+     - +18.0
      - -11.2
-     - +7.2
+     - +7.1
    * - 13
      - -17.6
-     - +19.6
+     - +19.7
      - -10.1
      - +8.3
    * - 12
@@ -178,7 +178,7 @@
      - +0.3
      - +20.6
    * - 5
-     - -1.1
+     - -1.2
      - +36.6
      - -0.3
      - +19.9

@@ -1,4 +1,4 @@
-.. list-table:: Record window at the pins (ps from the ``tx_fclkN`` rising edge, runs T44 and E11)
+.. list-table:: Record window at the pins (ps from the ``tx_fclkN`` rising edge, runs T45 and E11)
    :header-rows: 1
    :widths: 8 8 16 22 22 12 12
 
@@ -25,7 +25,7 @@
      - +36.5
    * - 1
      - SS
-     - 228.3 to 267.4
+     - 228.3 to 267.5
      - -23.6 (``tx_record1[23]``)
      - +38.1 (``tx_record1[6]``)
      - +13.9
@@ -33,10 +33,10 @@
    * - 1
      - FF
      - 135.0 to 156.2
-     - -15.6 (``tx_record1[23]``)
+     - -15.5 (``tx_record1[23]``)
      - +20.6 (``tx_record1[6]``)
      - +31.4
-     - +36.4
+     - +36.5
    * - 2
      - SS
      - 228.5 to 267.7
@@ -46,14 +46,14 @@
      - +28.4
    * - 2
      - FF
-     - 135.2 to 156.4
-     - -15.6 (``tx_record2[23]``)
+     - 135.2 to 156.5
+     - -15.5 (``tx_record2[23]``)
      - +20.6 (``tx_record2[6]``)
      - +31.4
-     - +36.4
+     - +36.5
    * - 3
      - SS
-     - 228.4 to 267.5
+     - 228.4 to 267.6
      - -23.7 (``tx_record3[23]``)
      - +38.0 (``tx_record3[6]``)
      - +14.0
