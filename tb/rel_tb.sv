@@ -1797,6 +1797,11 @@ module rel_tb;
     logic [31:0] data;
     int banks [8];
     bit distinct;
+    int rebase_kept [4][3];
+    int rebase_top [4];
+    int rebase_distance [4];
+    bit asked;
+    longint start_wait;
     wheel_setup();
     if (model.timeout(0, 1) != 6 || model.timeout(0, 2) != 12 || model.timeout(1, 3) != 54)
       fail("bench: path timeouts not as planned");
@@ -2152,6 +2157,54 @@ module rel_tb;
     unmodelled_retx_q.delete();
     unmodelled_cycle_q.delete();
     write_config(ADDR_RTO, 32'h0004_0100);
+    check_counters();
+
+    // A re-basing arm keeps the live PSNs from psn - 31 up and sets its own bit at its distance from the
+    // new base, the lowest kept PSN. Once the kept PSNs are acknowledged, the record holds that one bit,
+    // so after the deadline and a restart the PSN asked for is the re-basing arm's. The four cases have
+    // lowest kept offsets of 3, 1 (with offset 2 kept too), 20 and 31 (offset 5 retired by the arm), at
+    // arm distances of 33, 32, 40 and 50; each runs in all four banks. A bit set at the distance from the
+    // old base, or on the wrong side of the new one, asks for another PSN, or for none where it falls on
+    // a kept PSN. A lowest kept offset of 16 is left out: there the two sides give the same bit. RESTART
+    // is 20 ticks, so that the request after the restart comes after the latest time that the model
+    // allows for the first deadline, although the records of a bank crowd each other's slots.
+    write_config(ADDR_RTO, 32'h0014_0100);
+    rebase_kept = '{'{0, 3, -1}, '{0, 1, 2}, '{0, 20, -1}, '{0, 5, 31}};
+    rebase_top = '{3, 2, 20, 31};
+    rebase_distance = '{33, 32, 40, 50};
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < 3; k++)
+        if (rebase_kept[i / 4][k] >= 0) arm(900 + i, 24'(3000 + 100 * i + rebase_kept[i / 4][k]), 0, 2);
+      arm(900 + i, 24'(3000 + 100 * i + rebase_distance[i / 4]), 0, 2);
+    end
+    send_wait();
+    cycles(30);
+    for (int i = 0; i < 16; i++) ack_event(i % 4, 900 + i, 24'(3000 + 100 * i + rebase_top[i / 4] + 1));
+    mac_wait();
+    start = retx_log_q.size();
+    for (int i = 0; i < 16; i++) ack_watch[900 + i] = 1'b1;
+    // every record asks once its deadline and restart have passed; the wait ends after 80 ticks at most
+    start_wait = cycle;
+    asked = 1'b0;
+    while (!asked && cycle - start_wait <= 80 * model.tick_cycles()) begin
+      cycles(1);
+      asked = 1'b1;
+      for (int i = 0; i < 16; i++) if (retx_count[900 + i] == 0) asked = 1'b0;
+    end
+    drain(12 * 32);
+    write_config(ADDR_RTO, 32'h0004_0100);
+    for (int i = 0; i < 16; i++) begin
+      asked = 1'b0;
+      for (int j = start; j < retx_log_q.size(); j++)
+        if (retx_log_q[j][RETX_CONN_HI:RETX_CONN_LO] == 900 + i && !asked) begin
+          asked = 1'b1;
+          if (retx_log_q[j][RETX_PSN_HI:RETX_PSN_LO] != 24'(3000 + 100 * i + rebase_distance[i / 4]))
+            fail($sformatf("re-basing arm: conn %0d asked for psn %06h, expected the re-basing arm's %06h",
+                           900 + i, retx_log_q[j][RETX_PSN_HI:RETX_PSN_LO],
+                           24'(3000 + 100 * i + rebase_distance[i / 4])));
+        end
+      if (!asked) fail($sformatf("re-basing arm: conn %0d asked for no PSN", 900 + i));
+    end
     check_counters();
 
     tick_write_timing();
