@@ -157,6 +157,69 @@ partition keeps the default sequence, since it meets timing with it.
 A tighter delay target alone (``abc -D 500`` with the default sequence) gave
 the same netlist, cell for cell, as the 909 ps target.
 
+The window slide mapped on its own
+----------------------------------
+
+The level's script maps with ``&nf`` and sizes with ``upsize`` and
+``dnsize`` without a delay target (the flow's ``abc -D`` is used only where
+a script names ``{D}``, and a target below the best delay is relaxed to it
+anyway). ABC therefore maps the flat design for the best delay of its
+longest cone and then recovers area on every other cone up to that delay.
+In the flat netlist of run T45 (57,489 cells, the same netlist cell for cell
+as S4 below) the longest cone was the window slide's, at 1,130 ps in ABC's
+own timing, and the other cones were relaxed up to it: the path from a
+bank's ``s2_below`` or ``s2_window`` through the slide to
+``bank_ret_expected`` came out as 24 cells, mostly ``OR3`` to ``OR5``
+chained, four of them buffers.
+
+``SYNTH_SEPARATE_MODULES`` (level setting, ``flow/scripts/synth.tcl``) names
+modules of pure logic that are mapped on their own, with the same script,
+before the design is flattened; the flat mapping leaves their cells as they
+are. The top names ``rel_window_slide``. Each slide maps at 582 ps in ABC's
+timing, with 1,743 cells, and the flat remainder's longest cone falls to
+789 ps, so every other cone is relaxed only that far.
+
+The two netlists were timed at SS in OpenSTA with the functional
+constraints, ideal clocks and no wires (a probe outside the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window slide
+     - cells
+     - flops
+     - SLVT
+     - cell area (um2)
+     - flat ABC delay (ps)
+     - ``bank_ret_expected``, worst setup slack
+     - bank registers under +150 ps (ideal clocks)
+   * - S4 (T45's netlist)
+     - in the flat mapping
+     - 57,489
+     - 8,834
+     - 11.2%
+     - 7,178
+     - 1,130
+     - -35.3 ps (912.1 ps of data, 24 cells)
+     - 125 endpoints, worst bank 1's ``s2_distance`` at -84.1 ps, then
+       ``s2_behind`` and the slot search's ``group_first_q`` and
+       ``group_any_q``
+   * - S5 (T50's netlist)
+     - mapped on its own
+     - 61,887
+     - 8,834
+     - 14.6%
+     - 7,613
+     - 789
+     - +222.8 ps (652.8 ps of data, 19 cells)
+     - none
+
+In both, the wheel RAMs' ``wmask_in`` pins read -546 to -1,669 ps with ideal
+clocks; they are not among the failing endpoints of any placed run, and were
+not read further here. The separate mapping costs 4,398 cells (7.7%) and
+435 um2 of cell area (6.1%), within the locked 100,000 cells.
+
 Hierarchy
 ---------
 

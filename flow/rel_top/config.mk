@@ -9,6 +9,10 @@ SYNTH_BLACKBOXES = rel_port
 # The default script left the window slide's first-zero search as a chain of 30 OR gates (1.8 ns); this one
 # rebalances for delay.
 ABC_SCRIPT = flow/rel_top/abc.script
+# In the flat mapping, ABC relaxed the window slide's first-zero search to the depth of the design's longest cone
+# (20 gates, mostly ORs of three to five inputs chained, on bank 1's loop between s2_window and s3_expected in run
+# T45); mapped on its own it keeps its own best delay.
+SYNTH_SEPARATE_MODULES = rel_window_slide
 BLOCK_LEVELS = rel_port
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

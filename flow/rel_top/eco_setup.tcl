@@ -49,6 +49,11 @@ set_false_path -hold -to [get_clocks {axi_clk axi_aclk}]
 # 5.2% and two by 7.8% and 16.6% (repeaters that the repair had put on long nets and timed on its estimate).
 set eco_slew_margin 10
 
+# The repair times the nets that it changes on placement estimates, which read better than the extraction after the
+# pass's route (run T48's third pass -63.8 ps against -76.2 ps; T44's second -24.8 ps against -60.0 ps, most of it on
+# one detoured net, which the detour check below now catches): setup is repaired with a margin of 15 ps.
+set eco_setup_margin 15
+
 # hold into the partitions, as in the shift pass (eco_shift_setup.tcl)
 set_clock_uncertainty -hold 23 [get_pins {g_port[*].u_port/core_clk}]
 

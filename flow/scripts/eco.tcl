@@ -153,7 +153,9 @@ if {[info exists free_shift_cells_electrical] && $free_shift_cells_electrical} {
 # a route's detour. A level may name a ratio of extracted wire capacitance to the estimate over the pins' bounding
 # box (eco_detour_ratio, with eco_wire_cap in fF/um) above which a net on a failing path counts as detoured. Such a
 # net with at least eco_detour_split fF of wire gets a buffer (eco_detour_buffer) halfway between its driver and its
-# loads, and the others are held from buffering and pin swaps through the setup repair.
+# loads, and the others are held from buffering and pin swaps through the setup repair. A net that an earlier pass's
+# split made (one whose driver or a load is a detour buffer) is held, not split again: in run T48 the third pass split
+# again two nets that the first two had split, and the worst path carried five detour buffers (118.7 ps).
 set detour_held {}
 if {[info exists eco_detour_ratio]} {
   set scene [sta::find_scene ss]
@@ -174,7 +176,9 @@ if {[info exists eco_detour_ratio]} {
       set load_y 0.0
       set loads 0
       set driver {}
+      set split_before 0
       foreach iterm [$db_net getITerms] {
+        if {[string match detour* [[$iterm getInst] getName]]} { set split_before 1 }
         set box [$iterm getBBox]
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
@@ -194,20 +198,21 @@ if {[info exists eco_detour_ratio]} {
       if {$span < 10.0 || $wire < $eco_detour_ratio * $eco_wire_cap * $span} continue
       set middle [list [ord::dbu_to_microns [expr {int(([lindex $driver 0] + $load_x / $loads) / 2.0)}]] \
         [ord::dbu_to_microns [expr {int(([lindex $driver 1] + $load_y / $loads) / 2.0)}]]]
-      lappend detours [list $net $db_net $wire $span $middle]
+      lappend detours [list $net $db_net $wire $span $middle $split_before]
     }
   }
   # the nets are changed only after the paths are read
   foreach detour $detours {
-    lassign $detour net db_net wire span middle
-    if {$wire >= $eco_detour_split} {
+    lassign $detour net db_net wire span middle split_before
+    if {$wire >= $eco_detour_split && !$split_before} {
       insert_buffer -net $net -buffer_cell $eco_detour_buffer -location $middle -buffer_name detour -net_name detour_net
       puts [format "eco: %s split at (%.1f, %.1f), %.1f fF of wire over %.1f um of pin span" [get_full_name $net] \
         {*}$middle $wire $span]
     } else {
       $db_net setDoNotTouch 1
       lappend detour_held $db_net
-      puts [format "eco: %s held, %.1f fF of wire over %.1f um of pin span" [get_full_name $net] $wire $span]
+      puts [format "eco: %s held%s, %.1f fF of wire over %.1f um of pin span" [get_full_name $net] \
+        [expr {$split_before ? " (split before)" : ""}] $wire $span]
     }
   }
   puts "eco: [llength $detours] nets with detours, [llength $detour_held] of them held"

@@ -58,8 +58,54 @@ read_slang {*}$slang_args
 setattr -unset init
 hierarchy -check -top $design
 
-# synchronizer registers keep their written names, one cell per bit
 yosys proc
+
+# ABC maps the flat design for the best delay of its longest cone and then recovers area on every other cone up to
+# that delay, so a short cone can come out as deep as the longest one. A level may name modules of pure logic
+# (SYNTH_SEPARATE_MODULES) that are mapped on their own first, each for its own best delay; the flat mapping below
+# leaves their cells as they are.
+set separate [env_list SYNTH_SEPARATE_MODULES]
+if {[llength $separate]} {
+  set constraints [open $build/abc_separate.constr w]
+  puts $constraints "set_driving_cell BUFx2_ASAP7_75t_$primary"
+  puts $constraints "set_load 3.9"
+  close $constraints
+  set separate_libraries {}
+  foreach library $cell_libraries {
+    lappend separate_libraries -liberty $library
+  }
+  set separate_args $separate_libraries
+  if {[llength [env_list ABC_SCRIPT]]} {
+    lappend separate_args -script $::env(ABC_SCRIPT)
+  }
+}
+# the reader makes one copy of a module for each instance, named after it (MODULE$INSTANCE)
+foreach module $separate {
+  set copies "$module\$*"
+  if {![llength [selected_names $build/1_synth.separate "$copies/t:*"]]} {
+    error "separate mapping: module $module not found or empty"
+  }
+  if {[llength [selected_names $build/1_synth.separate "$copies/t:\$*dff* $copies/t:\$mem*"]]} {
+    error "separate mapping: module $module holds registers or memories"
+  }
+  flatten $copies
+  opt_expr $copies
+  opt_clean $copies
+  wreduce $copies
+  alumacc $copies
+  opt $copies
+  techmap $copies
+  opt -fast $copies
+  abc {*}$separate_args {*}$dont_use -constr $build/abc_separate.constr $copies
+  opt_clean -purge $copies
+  if {[llength [selected_names $build/1_synth.separate "$copies/t:\$*"]]} {
+    error "separate mapping: module $module keeps unmapped cells"
+  }
+  tee -q -o $build/1_synth.separate_$module.txt stat {*}$separate_libraries $copies
+}
+file delete -force $build/1_synth.separate
+
+# synchronizer registers keep their written names, one cell per bit
 set wrappers {rel_sync* rel_reset_sync* rel_reset_edge*}
 foreach module $wrappers {
   opt_dff $module
