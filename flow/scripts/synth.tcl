@@ -85,7 +85,8 @@ foreach module $separate {
   if {![llength [selected_names $build/1_synth.separate "$copies/t:*"]]} {
     error "separate mapping: module $module not found or empty"
   }
-  if {[llength [selected_names $build/1_synth.separate "$copies/t:\$*dff* $copies/t:\$mem*"]]} {
+  if {[llength [selected_names $build/1_synth.separate "$copies/t:\$*dff*"]]
+      || [llength [selected_names $build/1_synth.separate "$copies/t:\$mem*"]]} {
     error "separate mapping: module $module holds registers or memories"
   }
   flatten $copies
