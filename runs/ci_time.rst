@@ -310,3 +310,25 @@ no idle run was measured on that commit:
    PASS top_floorplan_check (4 s)
    ci took 1455 s
    ci: 11 passed, 0 failed
+
+Commit 22a34c7 (the window slide mapped on its own in the top's synthesis),
+cloned afresh and run with an empty HOME while the top's global-route repair
+(about four cores) ran beside it, passed 11 of 11 steps in 1,444 s (about
+24 minutes), over the 20 minutes that CI is given; no idle run was measured
+on that commit:
+
+.. code-block:: text
+
+   PASS lock (1 s)
+   PASS model_tests (0 s)
+   PASS top_function (0 s)
+   PASS port_function (0 s)
+   PASS port_place (732 s)
+   PASS port_early (145 s)
+   PASS top_synth (239 s)
+   PASS top_early (162 s)
+   PASS port_floorplan_check (70 s)
+   PASS top_floorplan (84 s)
+   PASS top_floorplan_check (5 s)
+   ci took 1444 s
+   ci: 11 passed, 0 failed

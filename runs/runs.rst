@@ -990,3 +990,43 @@ without taps.
      - 0
      - 9,216
      - ``top_closure_t48.rst``
+   * - S4
+     - ``rel_top``, own ABC script, flat (T45's netlist)
+     - synthesis
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - 7,178
+     - ``top_synthesis.rst``
+   * - S5
+     - ``rel_top``, own ABC script, the window slide mapped on its own (commit 6fecd69)
+     - synthesis
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - 7,613
+     - ``top_synthesis.rst``
+   * - T50
+     - ``rel_top``, S5's synthesis, E11's views; ``make`` from synthesis at commit 22a34c7, 8 threads
+     - placement
+     - -6.0
+     - -199
+     - -11.4
+     - ---
+     - ---
+     - 8,801
+     - ``top_closure_t50.rst``
+   * - T50
+     - ``rel_top``, the same
+     - global route and repair on its parasitics (both corners)
+     - -6.6
+     - -17
+     - +10.0
+     - 0
+     - ---
+     - 9,253
+     - ``top_closure_t50.rst``
