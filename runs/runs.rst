@@ -1030,3 +1030,13 @@ without taps.
      - ---
      - 9,253
      - ``top_closure_t50.rst``
+   * - T50
+     - ``rel_top``, the same
+     - detailed route and fill; the leaf balance on its extraction (worst leaf's paths)
+     - -63.8
+     - ---
+     - ---
+     - 0
+     - 0
+     - ---
+     - ``top_closure_t50.rst``

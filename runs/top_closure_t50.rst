@@ -84,6 +84,11 @@ figures are those of the same stages in its record.
      - -17.2
      - +10.0
      - -75.5, -664
+   * - detailed route's extraction, at the leaf balance (worst leaf's paths)
+     - -63.8
+     - ---
+     - ---
+     - -104.5, ---
 
 At placement T50 has 76,056 cells (9,806 taps, 9,225 buffers; T45 72,066)
 and the project's floorplan check reads the utilization at 53.3% (T45
@@ -93,12 +98,18 @@ overflow. Its repair started at -232.3 ps on 1,634 endpoints (bank 2's
 round met setup on the estimate, and the hold repair left -6.6 ps. The
 global-route stage took about two hours, most of it in the first repair.
 
+The detailed route took 77 minutes at 8 threads (33,009 violations after
+its first iteration) and ended with 0 violations and 0 antenna violations.
+On its extraction at SS the leaf balance read its worst leaf's paths at
+-63.8 ps (T45 -104.5 ps at the same step), padded 75 leaves with 86 buffers
+and took 29 out, and held 70 leaves back by their paths' slack.
+
 Not finished
 ------------
 
-The record ends at the stage above: the detailed route, the ECO's three
-passes, the final database, the top's whole sign-off, flat timing with E11
-and the scan simulation of T50 have not run to an end, so nothing here says
-whether T50 meets setup at SS or keeps T48's other figures. T48 (the flow of
-commit 4c8a325) stays the last finished layout of the top, and the pending
-rows keep its figures.
+The record ends at the stage above: the ECO's three passes, the final
+database, the top's whole sign-off, flat timing with E11 and the scan
+simulation of T50 have not run to an end, so nothing here says whether T50
+meets setup at SS or keeps T48's other figures. T48 (the flow of commit
+4c8a325) stays the last finished layout of the top, and the pending rows
+keep its figures.
